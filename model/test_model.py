@@ -5,6 +5,7 @@ import numpy as np
 import pytest
 
 import cordic
+import make_cases
 import tomball_snd_model as model
 
 LSB_RADIANS = 2 * math.pi / 2 ** 18
@@ -409,3 +410,14 @@ def test_accumulation_refuses_wide_samples():
     symbols[3, 503, 2, 1] = 2048
     with pytest.raises(ValueError):
         model.accumulate(symbols)
+
+
+# committed cases
+
+def test_cases_are_current():
+    files = make_cases.case_files()
+    present = sorted(path.name for path in make_cases.CASES_DIR.glob("*.hex"))
+    assert present == sorted(files)
+    for name, text in files.items():
+        assert (make_cases.CASES_DIR / name).read_text() == text, name
+    assert sum(len(text) for text in files.values()) < 2 * 2 ** 20

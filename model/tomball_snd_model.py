@@ -39,7 +39,7 @@ def beat_tone(beat):
 def beat_value(samples):
     value = 0
     for chain, (i, q) in enumerate(samples):
-        value |= ((i & 0xFFF) | (q & 0xFFF) << 12) << (24 * chain)
+        value |= ((int(i) & 0xFFF) | (int(q) & 0xFFF) << 12) << (24 * chain)
     return value
 
 
