@@ -1,0 +1,149 @@
+module cordic_vectoring (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
+  input  logic        in_valid,
+  input  logic [17:0] in_x,
+  input  logic [17:0] in_y,
+  output logic        out_valid,
+  output logic [17:0] out_magnitude,
+  output logic [17:0] out_angle
+);
+
+  localparam int ITERATIONS = 18;
+  localparam int STAGES = ITERATIONS + 4;
+  localparam logic [17:0] HALF_TURN = 18'h20000;
+  localparam logic signed [34:0] ROUND_HALF = 35'sd65536;
+
+  // arctangent table, round(atan(2^-i) * 2^18 / (2 pi))
+  function automatic logic [17:0] arctangent(input int i);
+    case (i)
+      0: return 18'd32768;
+      1: return 18'd19344;
+      2: return 18'd10221;
+      3: return 18'd5188;
+      4: return 18'd2604;
+      5: return 18'd1303;
+      6: return 18'd652;
+      7: return 18'd326;
+      8: return 18'd163;
+      9: return 18'd81;
+      10: return 18'd41;
+      11: return 18'd20;
+      12: return 18'd10;
+      13: return 18'd5;
+      14: return 18'd3;
+      15: return 18'd1;
+      16: return 18'd1;
+      17: return 18'd0;
+      default: return 18'd0;
+    endcase
+  endfunction
+
+  // stage valids
+  logic [STAGES:1] valid;
+  logic [STAGES:1] stage_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid <= stage_enable;
+    end
+  end
+
+  assign stage_enable = {valid[STAGES-1:1], in_valid};
+  assign out_valid = valid[STAGES];
+
+  // one clock gate per stage, enabled by the valid entering it
+  logic [STAGES:1] stage_clk;
+
+  for (genvar s = 1; s <= STAGES; s++) begin : g_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_enable[s]),
+      .test_enable (test_enable),
+      .gated_clk   (stage_clk[s])
+    );
+  end
+
+  // input register
+  logic signed [17:0] input_x;
+  logic signed [17:0] input_y;
+
+  always_ff @(posedge stage_clk[1]) begin
+    input_x <= in_x;
+    input_y <= in_y;
+  end
+
+  // pre-rotation into the right half plane
+  logic signed [17:0] pre_x;
+  logic signed [17:0] pre_y;
+  logic        [17:0] pre_z;
+
+  always_ff @(posedge stage_clk[2]) begin
+    if (input_x[17]) begin
+      pre_x <= -input_x;
+      pre_y <= -input_y;
+      pre_z <= HALF_TURN;
+    end else begin
+      pre_x <= input_x;
+      pre_y <= input_y;
+      pre_z <= '0;
+    end
+  end
+
+  // micro-rotations
+  logic signed [17:0] x [ITERATIONS+1];
+  logic signed [17:0] y [ITERATIONS+1];
+  logic        [17:0] z [ITERATIONS+1];
+
+  assign x[0] = pre_x;
+  assign y[0] = pre_y;
+  assign z[0] = pre_z;
+
+  for (genvar i = 0; i < ITERATIONS; i++) begin : g_iteration
+    logic signed [17:0] stage_x;
+    logic signed [17:0] stage_y;
+    logic        [17:0] stage_z;
+
+    always_ff @(posedge stage_clk[i+3]) begin
+      if (!y[i][17]) begin
+        stage_x <= x[i] + (y[i] >>> i);
+        stage_y <= y[i] - (x[i] >>> i);
+        stage_z <= z[i] + arctangent(i);
+      end else begin
+        stage_x <= x[i] - (y[i] >>> i);
+        stage_y <= y[i] + (x[i] >>> i);
+        stage_z <= z[i] - arctangent(i);
+      end
+    end
+
+    assign x[i+1] = stage_x;
+    assign y[i+1] = stage_y;
+    assign z[i+1] = stage_z;
+  end
+
+  // gain correction, 79594 = 2^16 + 2^14 - 2^11 - 2^8 - 2^5 + 2^3 + 2^1
+  logic signed [34:0] gain_input;
+  logic signed [34:0] gain_high;
+  logic signed [34:0] gain_low;
+  logic        [17:0] gain_angle;
+  logic signed [34:0] gain_sum;
+
+  assign gain_input = 35'(x[ITERATIONS]);
+
+  always_ff @(posedge stage_clk[STAGES-1]) begin
+    gain_high <= ((gain_input <<< 16) + (gain_input <<< 14)) - ((gain_input <<< 11) + (gain_input <<< 8));
+    gain_low <= ((gain_input <<< 3) - (gain_input <<< 5)) + ((gain_input <<< 1) + ROUND_HALF);
+    gain_angle <= z[ITERATIONS];
+  end
+
+  assign gain_sum = gain_high + gain_low;
+
+  always_ff @(posedge stage_clk[STAGES]) begin
+    out_magnitude <= gain_sum[34:17];
+    out_angle <= gain_angle;
+  end
+
+endmodule

@@ -1,0 +1,41 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
+BENCH := $(ROOT)/tests/unit/datapath
+BUILD := $(ROOT)/build/unit_datapath
+SEED ?= 1
+
+VERILATOR_FLAGS := --binary --timing -j 2 --quiet
+LINT_FLAGS := --lint-only -Wall -Wno-UNUSEDSIGNAL
+
+VECTORS := $(BUILD)/vectors/vectoring.hex $(BUILD)/vectors/rotation.hex
+
+.PHONY: all lint vectoring rotation regfile synth
+
+all: lint vectoring rotation regfile
+
+lint:
+	verilator $(LINT_FLAGS) --top-module givens_regfile $(ROOT)/rtl/givens_regfile.sv $(BENCH)/clock_gate.sv
+	verilator $(LINT_FLAGS) --top-module cordic_vectoring $(ROOT)/rtl/cordic_vectoring.sv $(BENCH)/clock_gate.sv
+	verilator $(LINT_FLAGS) --top-module cordic_rotation $(ROOT)/rtl/cordic_rotation.sv $(BENCH)/clock_gate.sv
+
+$(VECTORS) &: $(BENCH)/make_vectors.py $(ROOT)/model/cordic.py
+	python3 $(BENCH)/make_vectors.py --out $(BUILD)/vectors --seed $(SEED)
+
+# cordic pipelines, bit-exact against the model
+vectoring: $(VECTORS)
+	verilator $(VERILATOR_FLAGS) --top-module cordic_vectoring_tb -Mdir $(BUILD)/vectoring_obj $(BENCH)/cordic_vectoring_tb.sv $(ROOT)/rtl/cordic_vectoring.sv $(BENCH)/clock_gate.sv
+	$(BUILD)/vectoring_obj/Vcordic_vectoring_tb +vectors=$(BUILD)/vectors/vectoring.hex +seed=$(SEED)
+	iverilog -g2012 -o $(BUILD)/vectoring.vvp $(BENCH)/cordic_vectoring_tb.sv $(ROOT)/rtl/cordic_vectoring.sv $(BENCH)/clock_gate.sv
+	vvp -n $(BUILD)/vectoring.vvp +vectors=$(BUILD)/vectors/vectoring.hex +seed=$(SEED)
+
+rotation: $(VECTORS)
+	verilator $(VERILATOR_FLAGS) --top-module cordic_rotation_tb -Mdir $(BUILD)/rotation_obj $(BENCH)/cordic_rotation_tb.sv $(ROOT)/rtl/cordic_rotation.sv $(BENCH)/clock_gate.sv
+	$(BUILD)/rotation_obj/Vcordic_rotation_tb +vectors=$(BUILD)/vectors/rotation.hex +seed=$(SEED)
+	iverilog -g2012 -o $(BUILD)/rotation.vvp $(BENCH)/cordic_rotation_tb.sv $(ROOT)/rtl/cordic_rotation.sv $(BENCH)/clock_gate.sv
+	vvp -n $(BUILD)/rotation.vvp +vectors=$(BUILD)/vectors/rotation.hex +seed=$(SEED)
+
+# register file against a reference array
+regfile:
+	verilator $(VERILATOR_FLAGS) --top-module givens_regfile_tb -Mdir $(BUILD)/regfile_obj $(BENCH)/givens_regfile_tb.sv $(ROOT)/rtl/givens_regfile.sv $(BENCH)/clock_gate.sv
+	$(BUILD)/regfile_obj/Vgivens_regfile_tb +seed=$(SEED)
+	iverilog -g2012 -o $(BUILD)/regfile.vvp $(BENCH)/givens_regfile_tb.sv $(ROOT)/rtl/givens_regfile.sv $(BENCH)/clock_gate.sv
+	vvp -n $(BUILD)/regfile.vvp +seed=$(SEED)
