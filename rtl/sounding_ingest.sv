@@ -1,0 +1,188 @@
+module sounding_ingest (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [95:0] tdata,
+  input  logic        tvalid,
+  input  logic        tlast,
+  input  logic [2:0]  tuser,
+  input  logic        tready,
+  input  logic        arm,
+  input  logic        store_released,
+  input  logic        accumulate_idle,
+  output logic        armed,
+  output logic        store_full,
+  output logic        store_free,
+  output logic        kept_valid,
+  output logic [7:0]  kept_tone,
+  output logic [2:0]  kept_symbol,
+  output logic [95:0] kept_data,
+  output logic        abort,
+  output logic [1:0]  abort_code,
+  output logic [15:0] dropped_count
+);
+
+  typedef enum logic [2:0] {
+    FREE,
+    ARMED,
+    FILLING,
+    CLOSING,
+    FULL
+  } store_state_t;
+
+  store_state_t state;
+  store_state_t state_next;
+  logic         first_beat;
+  logic [9:0]   beat_index;
+  logic [2:0]   symbol;
+  logic         dropped_pulse;
+
+  // the port inputs meet only these few terms, everything else comes from registers
+  logic accept;
+  logic checking;
+  logic kept_slot;
+  logic last_slot;
+  logic user_match;
+  logic last_match;
+  logic beat_good;
+  logic abort_next;
+
+  assign accept = tvalid & tready;
+  assign checking = (state == FILLING) | ((state == ARMED) & first_beat);
+  assign last_slot = beat_index == 10'd999;
+  assign user_match = tuser == symbol;
+  assign last_match = tlast == last_slot;
+  assign beat_good = checking & user_match & last_match;
+  assign abort_next = accept & checking & (user_match ? !last_match : state == FILLING);
+
+  // beats 0, 4, .., 496 and 503, 507, .., 999
+  always_comb begin
+    if (beat_index[1:0] == 2'd0) begin
+      kept_slot = beat_index <= 10'd496;
+    end else if (beat_index[1:0] == 2'd3) begin
+      kept_slot = beat_index >= 10'd503;
+    end else begin
+      kept_slot = 1'b0;
+    end
+  end
+
+  // symbol boundaries, tracked whether or not a sounding is armed
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_beat <= 1'b1;
+      beat_index <= '0;
+    end else if (accept) begin
+      first_beat <= tlast;
+      beat_index <= tlast ? 10'd0 : beat_index + 10'd1;
+    end
+  end
+
+  // expected ltf index, zero outside a sounding
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      symbol <= '0;
+    end else if (accept) begin
+      if (!beat_good) begin
+        symbol <= '0;
+      end else if (tlast) begin
+        symbol <= symbol + 3'd1;
+      end
+    end
+  end
+
+  // store state
+  always_comb begin
+    state_next = state;
+    case (state)
+      FREE: begin
+        if (arm) begin
+          state_next = ARMED;
+        end
+      end
+      ARMED: begin
+        if (accept & first_beat & user_match & last_match) begin
+          state_next = FILLING;
+        end else if (accept & first_beat & user_match) begin
+          state_next = FREE;
+        end
+      end
+      FILLING: begin
+        if (accept & !beat_good) begin
+          state_next = FREE;
+        end else if (accept & tlast & (symbol == 3'd7)) begin
+          state_next = CLOSING;
+        end
+      end
+      CLOSING: begin
+        if (accumulate_idle & !kept_valid) begin
+          state_next = FULL;
+        end
+      end
+      FULL: begin
+        if (store_released) begin
+          state_next = FREE;
+        end
+      end
+      default: begin
+        state_next = FREE;
+      end
+    endcase
+  end
+
+  // status outputs are flops, because they cross into the apb domain
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= FREE;
+      armed <= 1'b0;
+      store_full <= 1'b0;
+      store_free <= 1'b1;
+    end else begin
+      state <= state_next;
+      armed <= (state_next == ARMED) | (state_next == FILLING);
+      store_full <= state_next == FULL;
+      store_free <= state_next == FREE;
+    end
+  end
+
+  // kept beats
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kept_valid <= 1'b0;
+    end else begin
+      kept_valid <= accept & beat_good & kept_slot;
+    end
+  end
+
+  // captured on every cycle and used only with kept_valid, so no input reaches a select
+  always_ff @(posedge clk) begin
+    kept_tone <= beat_index[9:2];
+    kept_symbol <= symbol;
+    kept_data <= tdata;
+  end
+
+  // aborts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abort <= 1'b0;
+      abort_code <= '0;
+    end else begin
+      abort <= abort_next;
+      if (abort_next) begin
+        abort_code <= !user_match ? 2'd3 : (tlast ? 2'd1 : 2'd2);
+      end
+    end
+  end
+
+  // dropped beats, counted one cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped_pulse <= 1'b0;
+      dropped_count <= '0;
+    end else begin
+      dropped_pulse <= accept & !beat_good;
+      if (dropped_pulse && (dropped_count != 16'hffff)) begin
+        dropped_count <= dropped_count + 16'd1;
+      end
+    end
+  end
+
+endmodule
