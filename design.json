@@ -33,7 +33,17 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=feedthrough",
+      "+test=backpressure",
+      "+test=malformed",
+      "+test=arming",
+      "+test=mixed",
+      "+test=faded",
+      "+test=apb"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tomball_snd_model.py",
