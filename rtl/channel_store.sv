@@ -22,7 +22,7 @@ module channel_store (
   logic [95:0]  fetch_sample;
   logic         update_valid;
   logic [7:0]   update_tone;
-  logic [2:0]   update_symbol;
+  logic [7:0]   update_negative;
   logic [95:0]  update_sample;
   logic [255:0] stored_word [4];
   logic [255:0] write_word [4];
@@ -32,17 +32,15 @@ module channel_store (
 
   logic fetch_clk;
   logic update_clk;
-  logic stored_clk;
   logic load_clk;
 
-  logic read_accumulate;
-  logic write_accumulate;
-  logic stored_enable;
+  logic       read_accumulate;
+  logic       write_accumulate;
+  logic [7:0] fetch_negative;
 
   // a kept beat reads in its own cycle and its write waits for any read in the same cycle
   assign read_accumulate = kept_valid & (kept_symbol != 3'd0);
   assign write_accumulate = update_valid & !kept_valid;
-  assign stored_enable = fetch_valid & (fetch_symbol != 3'd0);
   assign accumulate_idle = !(kept_valid | fetch_valid | update_valid);
 
   // valids
@@ -72,7 +70,13 @@ module channel_store (
     fetch_sample <= kept_data;
   end
 
-  // update stage, held while a read takes the macros
+  // signs of P8 for the eight streams, registered to keep the symbol's fanout off the write path
+  for (genvar stream = 0; stream < 8; stream++) begin : g_sign
+    assign fetch_negative[stream] = P4_NEGATIVE[4 * (stream % 4) + int'(fetch_symbol[1:0])] ^ ((stream >= 4) & fetch_symbol[2]);
+  end
+
+  // update stage, held for one cycle while a read takes the macros. A held update never meets a new
+  // fetch, because the beat after two kept beats one or two cycles apart is at least four cycles later.
   clock_gate u_update_gate (
     .clk         (clk),
     .enable      (fetch_valid),
@@ -82,46 +86,36 @@ module channel_store (
 
   always_ff @(posedge update_clk) begin
     update_tone <= fetch_tone;
-    update_symbol <= fetch_symbol;
+    update_negative <= fetch_negative;
     update_sample <= fetch_sample;
   end
 
-  clock_gate u_stored_gate (
-    .clk         (clk),
-    .enable      (stored_enable),
-    .test_enable (test_enable),
-    .gated_clk   (stored_clk)
-  );
-
-  always_ff @(posedge stored_clk) begin
+  // old sums, zero for symbol 0, which reads nothing
+  always_ff @(posedge update_clk) begin
     for (int pair = 0; pair < 4; pair++) begin
-      stored_word[pair] <= read_word[pair];
+      stored_word[pair] <= (fetch_symbol == 3'd0) ? '0 : read_word[pair];
     end
   end
 
-  // sums, symbol 0 starts from zero
+  // new sums; the subtraction adds the inverted sample with a carry-in through bit 0 of a 17-bit add
   for (genvar pair = 0; pair < 4; pair++) begin : g_pair
     for (genvar column = 0; column < 2; column++) begin : g_column
-      localparam int STREAM = 2 * pair + column;
-
       logic negative;
 
-      assign negative = P4_NEGATIVE[4 * (STREAM % 4) + int'(update_symbol[1:0])] ^ ((STREAM >= 4) & update_symbol[2]);
+      assign negative = update_negative[2 * pair + column];
 
       for (genvar row = 0; row < 4; row++) begin : g_row
-        localparam int ELEMENT = 4 * column + row;
+        for (genvar quadrature = 0; quadrature < 2; quadrature++) begin : g_part
+          localparam int FIELD = 32 * (4 * column + row) + 16 * quadrature;
+          localparam int SAMPLE = 24 * row + 12 * quadrature;
 
-        logic [15:0] sample_i;
-        logic [15:0] sample_q;
-        logic [15:0] base_i;
-        logic [15:0] base_q;
+          logic [15:0] term;
+          logic [16:0] sum;
 
-        assign sample_i = {{4{update_sample[24 * row + 11]}}, update_sample[24 * row +: 12]};
-        assign sample_q = {{4{update_sample[24 * row + 23]}}, update_sample[24 * row + 12 +: 12]};
-        assign base_i = (update_symbol == 3'd0) ? 16'd0 : stored_word[pair][32 * ELEMENT +: 16];
-        assign base_q = (update_symbol == 3'd0) ? 16'd0 : stored_word[pair][32 * ELEMENT + 16 +: 16];
-        assign write_word[pair][32 * ELEMENT +: 16] = negative ? base_i - sample_i : base_i + sample_i;
-        assign write_word[pair][32 * ELEMENT + 16 +: 16] = negative ? base_q - sample_q : base_q + sample_q;
+          assign term = {{4{update_sample[SAMPLE + 11]}}, update_sample[SAMPLE +: 12]} ^ {16{negative}};
+          assign sum = {stored_word[pair][FIELD +: 16], 1'b1} + {term, negative};
+          assign write_word[pair][FIELD +: 16] = sum[16:1];
+        end
       end
     end
   end

@@ -38,7 +38,7 @@ module feedback_buffer (
   logic [1:0]  queue_tail;
   logic [1:0]  occupancy;
 
-  logic [63:0] out_word;
+  logic [62:0] out_data;
   logic        transfer_pulse;
 
   logic [63:0] read_word [4];
@@ -142,7 +142,7 @@ module feedback_buffer (
     assign entry_word[entry] = word;
   end
 
-  // stream output; fb_tready reaches only the load terms below
+  // stream output; fb_tready reaches only these load terms, and fb_tlast is reset like a control output
   assign head_valid = entry_valid[queue_head];
   assign out_load = !fb_tvalid | fb_tready;
   assign pop = out_load & head_valid;
@@ -152,6 +152,7 @@ module feedback_buffer (
       entry_valid <= '0;
       queue_head <= '0;
       fb_tvalid <= 1'b0;
+      fb_tlast <= 1'b0;
       transfer_pulse <= 1'b0;
     end else begin
       for (int entry = 0; entry < 3; entry++) begin
@@ -159,6 +160,7 @@ module feedback_buffer (
       end
       if (pop) begin
         queue_head <= (queue_head == 2'd2) ? 2'd0 : queue_head + 2'd1;
+        fb_tlast <= entry_word[queue_head][63];
       end
       if (out_load) begin
         fb_tvalid <= head_valid;
@@ -177,11 +179,10 @@ module feedback_buffer (
   );
 
   always_ff @(posedge out_clk) begin
-    out_word <= entry_word[queue_head];
+    out_data <= entry_word[queue_head][62:0];
   end
 
-  assign fb_tdata = {1'b0, out_word[62:0]};
-  assign fb_tlast = out_word[63];
+  assign fb_tdata = {1'b0, out_data};
 
   // reserved entries, released one cycle after the transfer
   always_ff @(posedge clk) begin

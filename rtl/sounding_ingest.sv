@@ -21,20 +21,15 @@ module sounding_ingest (
   output logic [15:0] dropped_count
 );
 
-  typedef enum logic [2:0] {
-    FREE,
-    ARMED,
-    FILLING,
-    CLOSING,
-    FULL
-  } store_state_t;
-
-  store_state_t state;
-  store_state_t state_next;
   logic         first_beat;
   logic [9:0]   beat_index;
   logic [2:0]   symbol;
   logic         dropped_pulse;
+
+  // store state, one flop per state; store_free and store_full are two of them
+  logic         state_armed;
+  logic         state_filling;
+  logic         state_closing;
 
   // the port inputs meet only these few terms, everything else comes from registers
   logic accept;
@@ -45,14 +40,18 @@ module sounding_ingest (
   logic last_match;
   logic beat_good;
   logic abort_next;
+  logic beat_start;
+  logic beat_wrong;
+  logic beat_final;
+  logic written;
 
   assign accept = tvalid & tready;
-  assign checking = (state == FILLING) | ((state == ARMED) & first_beat);
+  assign checking = state_filling | (state_armed & first_beat);
   assign last_slot = beat_index == 10'd999;
   assign user_match = tuser == symbol;
   assign last_match = tlast == last_slot;
   assign beat_good = checking & user_match & last_match;
-  assign abort_next = accept & checking & (user_match ? !last_match : state == FILLING);
+  assign abort_next = accept & checking & (user_match ? !last_match : state_filling);
 
   // beats 0, 4, .., 496 and 503, 507, .., 999
   always_comb begin
@@ -90,56 +89,27 @@ module sounding_ingest (
   end
 
   // store state
-  always_comb begin
-    state_next = state;
-    case (state)
-      FREE: begin
-        if (arm) begin
-          state_next = ARMED;
-        end
-      end
-      ARMED: begin
-        if (accept & first_beat & user_match & last_match) begin
-          state_next = FILLING;
-        end else if (accept & first_beat & user_match) begin
-          state_next = FREE;
-        end
-      end
-      FILLING: begin
-        if (accept & !beat_good) begin
-          state_next = FREE;
-        end else if (accept & tlast & (symbol == 3'd7)) begin
-          state_next = CLOSING;
-        end
-      end
-      CLOSING: begin
-        if (accumulate_idle & !kept_valid) begin
-          state_next = FULL;
-        end
-      end
-      FULL: begin
-        if (store_released) begin
-          state_next = FREE;
-        end
-      end
-      default: begin
-        state_next = FREE;
-      end
-    endcase
-  end
+  assign beat_start = accept & state_armed & first_beat & user_match;
+  assign beat_wrong = accept & state_filling & !(user_match & last_match);
+  assign beat_final = accept & state_filling & user_match & last_match & tlast & (symbol == 3'd7);
+  assign written = accumulate_idle & !kept_valid;
 
-  // status outputs are flops, because they cross into the apb domain
+  // armed is its own flop, because it crosses into the apb domain
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= FREE;
-      armed <= 1'b0;
-      store_full <= 1'b0;
       store_free <= 1'b1;
+      state_armed <= 1'b0;
+      state_filling <= 1'b0;
+      state_closing <= 1'b0;
+      store_full <= 1'b0;
+      armed <= 1'b0;
     end else begin
-      state <= state_next;
-      armed <= (state_next == ARMED) | (state_next == FILLING);
-      store_full <= state_next == FULL;
-      store_free <= state_next == FREE;
+      store_free <= (store_free & !arm) | (beat_start & !last_match) | beat_wrong | (store_full & store_released);
+      state_armed <= (store_free & arm) | (state_armed & !beat_start);
+      state_filling <= (beat_start & last_match) | (state_filling & !beat_wrong & !beat_final);
+      state_closing <= beat_final | (state_closing & !written);
+      store_full <= (state_closing & written) | (store_full & !store_released);
+      armed <= (store_free & arm) | (state_armed & !(beat_start & !last_match)) | (state_filling & !beat_wrong & !beat_final);
     end
   end
 
