@@ -298,7 +298,7 @@ The APB port has no wait states: ``apb_pready`` is high whenever the APB domain 
      - 0
      - beats dropped since the last core reset, saturating at 65,535
 
-The core-side fields of STATUS and DROPPED reach the APB domain through synchronizers, within eight ``pclk`` cycles of the event. DROPPED is copied as one word under a synchronized handshake, so it never shows a mixture of two counts.
+The core-side fields of STATUS and DROPPED reach the APB domain through synchronizers, within ten ``pclk`` cycles of the event. DROPPED is copied as one word under a synchronized handshake, so it never shows a mixture of two counts.
 
 Requests that meet
 ------------------
@@ -321,7 +321,7 @@ Requests that meet
    * - core reset during a sounding or a drain
      - the sounding is aborted without an error code, its words are dropped, DONE is not set, and CORE_RESET is set
    * - APB reset while a request is pending
-     - the request is withdrawn unless the core acknowledged it within three ``clk`` cycles after ``presetn`` fell; either outcome is allowed
+     - the request is withdrawn unless the core acknowledged it before the APB domain entered reset, up to three ``pclk`` and three ``clk`` cycles after ``presetn`` fell; either outcome is allowed
    * - APB reset during a sounding
      - the sounding completes and its words leave on the stream
    * - kept beats one or two cycles apart (beat 999, then beat 0)
