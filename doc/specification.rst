@@ -126,6 +126,61 @@ One user-tone needs 12 vectoring and 10 rotation operations, 8 load writes and 2
 
 The schedule is one table, built and checked by the model (``model/schedule.py``) for every ``USER_TONES`` from 4 to 8, and written into the RTL by the same script. In every cycle modulo the interval it uses at most four read ports, two write ports, one vectoring and two rotation issues, and no entry is written while a later operation still has to read it. The whole schedule of one slot fits in ``USER_TONES * II`` cycles, so a slot is free again when its turn comes round.
 
+.. list-table::
+   :header-rows: 1
+
+   * - ``USER_TONES``
+     - II
+     - reads
+     - writes
+     - vectoring issues
+     - rotation issues
+     - slot span
+   * - 4
+     - 48
+     - 27 of 192
+     - 30 of 96
+     - 12 of 48
+     - 10 of 96
+     - 161 of 192
+   * - 5
+     - 39
+     - 27 of 156
+     - 30 of 78
+     - 12 of 39
+     - 10 of 78
+     - 164 of 195
+   * - 6
+     - 32
+     - 27 of 128
+     - 30 of 64
+     - 12 of 32
+     - 10 of 64
+     - 162 of 192
+   * - 7
+     - 28
+     - 27 of 112
+     - 30 of 56
+     - 12 of 28
+     - 10 of 56
+     - 182 of 196
+   * - 8
+     - 24
+     - 27 of 96
+     - 30 of 48
+     - 12 of 24
+     - 10 of 48
+     - 181 of 192
+
+The span runs from the load read to the cycle in which the word is packed. The table follows these rules:
+
+* Read ports 0 and 1 feed the vectoring pipeline and ports 2 and 3 the rotation pipelines, so only a 2:1 select sits between the register file and each CORDIC input.
+* Write port 0 takes the column-1 loads, the magnitudes and the first row of each Givens step, and port 1 the column-2 loads, the phase-rotation results and the other Givens row.
+* Store element (r, c) is loaded into entry 4c + r of the slot, and each result overwrites the entry of its last input.
+* A rotation issues at least 23 cycles after the vectoring that gives its angle, so the angle word needs no bypass, and at most one rotation instruction reads the angle word in a cycle (a phase rotation on pipeline 0, or a Givens step on both).
+* The load writes fall in cycles 2 to II after the load read, while the store's read register holds the word.
+* Phi codes are formed when the row-4 angle of their column arrives, and psi codes as each angle arrives. The word is packed 23 cycles after the slot's last vectoring issue.
+
 User order
 ----------
 
