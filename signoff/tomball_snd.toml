@@ -32,3 +32,8 @@ reason = "scan flops and chains are inserted after floorplan and placement"
 scheme = "reset"
 from = ["rst_n", "presetn"]
 reason = "both resets are asynchronous pins, each synchronized in its own domain"
+
+[[fault]]
+patch = "tests/faults/xreset_core_ready.patch"
+command = "scripts/xreset.sh"
+says = "XRESET FAIL"
