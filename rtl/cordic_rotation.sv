@@ -13,7 +13,6 @@ module cordic_rotation (
 
   localparam int ITERATIONS = 18;
   localparam int STAGES = ITERATIONS + 4;
-  localparam logic signed [34:0] ROUND_HALF = 35'sd65536;
 
   // arctangent table, round(atan(2^-i) * 2^18 / (2 pi))
   function automatic logic [17:0] arctangent(input int i);
@@ -38,6 +37,27 @@ module cordic_rotation (
       17: return 18'd0;
       default: return 18'd0;
     endcase
+  endfunction
+
+  // the angle converges on zero, so after micro-rotation i it needs only the bits of its range,
+  // which starts at [-2^16, 2^16) and becomes [min(low + A[i], -A[i]), max(high - A[i], A[i] - 1)]
+  function automatic int angle_bits(input int rotations);
+    int low;
+    int high;
+    int step;
+    int bits;
+    low = -65536;
+    high = 65535;
+    for (int i = 0; i < rotations; i++) begin
+      step = int'(arctangent(i));
+      low = (low + step < -step) ? low + step : -step;
+      high = (high - step > step - 1) ? high - step : step - 1;
+    end
+    bits = 1;
+    while (low < -(1 << (bits - 1)) || high > (1 << (bits - 1)) - 1) begin
+      bits++;
+    end
+    return bits;
   endfunction
 
   // stage valids
@@ -79,6 +99,7 @@ module cordic_rotation (
   end
 
   // pre-rotation by a half turn when -angle lies outside [-pi/2, pi/2)
+  // either way the angle left over is the low 17 bits of -angle
   logic [17:0] negated_angle;
   logic        half_turn;
 
@@ -87,7 +108,7 @@ module cordic_rotation (
 
   logic signed [17:0] pre_x;
   logic signed [17:0] pre_y;
-  logic        [17:0] pre_z;
+  logic signed [16:0] pre_z;
 
   always_ff @(posedge stage_clk[2]) begin
     if (half_turn) begin
@@ -97,66 +118,90 @@ module cordic_rotation (
       pre_x <= input_x;
       pre_y <= input_y;
     end
-    pre_z <= {negated_angle[17] ^ half_turn, negated_angle[16:0]};
+    pre_z <= negated_angle[16:0];
   end
 
   // micro-rotations
   logic signed [17:0] x [ITERATIONS+1];
   logic signed [17:0] y [ITERATIONS+1];
-  logic        [17:0] z [ITERATIONS+1];
+  logic signed [17:0] z [ITERATIONS+1];
 
   assign x[0] = pre_x;
   assign y[0] = pre_y;
-  assign z[0] = pre_z;
+  assign z[0] = 18'(pre_z);
 
   for (genvar i = 0; i < ITERATIONS; i++) begin : g_iteration
-    logic signed [17:0] stage_x;
-    logic signed [17:0] stage_y;
-    logic        [17:0] stage_z;
+    localparam int ANGLE_BITS = angle_bits(i + 1);
+
+    logic signed [17:0]           stage_x;
+    logic signed [17:0]           stage_y;
+    logic signed [ANGLE_BITS-1:0] stage_z;
 
     always_ff @(posedge stage_clk[i+3]) begin
       if (!z[i][17]) begin
         stage_x <= x[i] - (y[i] >>> i);
         stage_y <= y[i] + (x[i] >>> i);
-        stage_z <= z[i] - arctangent(i);
+        stage_z <= ANGLE_BITS'(z[i] - arctangent(i));
       end else begin
         stage_x <= x[i] + (y[i] >>> i);
         stage_y <= y[i] - (x[i] >>> i);
-        stage_z <= z[i] + arctangent(i);
+        stage_z <= ANGLE_BITS'(z[i] + arctangent(i));
       end
     end
 
     assign x[i+1] = stage_x;
     assign y[i+1] = stage_y;
-    assign z[i+1] = stage_z;
+    assign z[i+1] = 18'(stage_z);
   end
 
   // gain correction, 79594 = 2^16 + 2^14 - 2^11 - 2^8 - 2^5 + 2^3 + 2^1
-  logic signed [34:0] gain_input_x;
-  logic signed [34:0] gain_input_y;
-  logic signed [34:0] gain_high_x;
-  logic signed [34:0] gain_high_y;
-  logic signed [34:0] gain_low_x;
-  logic signed [34:0] gain_low_y;
-  logic signed [34:0] gain_sum_x;
-  logic signed [34:0] gain_sum_y;
+  // the first stage reduces the seven terms and the rounding constant to a sum and a carry word
+  // without carry propagation, and the second stage adds them
+  // the subtracted terms enter inverted, so their three missing ones join the rounding constant
+  localparam logic [34:0] GAIN_CONSTANT = 35'd65539;
 
-  assign gain_input_x = 35'(x[ITERATIONS]);
-  assign gain_input_y = 35'(y[ITERATIONS]);
+  function automatic logic [69:0] carry_save(input logic [34:0] a, input logic [34:0] b, input logic [34:0] c);
+    logic [34:0] sum;
+    logic [34:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  function automatic logic [69:0] gain_terms(input logic [17:0] value);
+    logic [34:0] v;
+    logic [69:0] first;
+    logic [69:0] second;
+    logic [69:0] third;
+    logic [69:0] fourth;
+    logic [69:0] fifth;
+    v = {{17{value[17]}}, value};
+    first = carry_save(v << 16, v << 14, ~(v << 11));
+    second = carry_save(~(v << 8), ~(v << 5), v << 3);
+    third = carry_save(first[34:0], first[69:35], second[34:0]);
+    fourth = carry_save(second[69:35], v << 1, GAIN_CONSTANT);
+    fifth = carry_save(third[34:0], third[69:35], fourth[34:0]);
+    return carry_save(fifth[34:0], fifth[69:35], fourth[69:35]);
+  endfunction
+
+  logic [34:0] gain_sum_x;
+  logic [34:0] gain_carry_x;
+  logic [34:0] gain_sum_y;
+  logic [34:0] gain_carry_y;
+  logic [34:0] corrected_x;
+  logic [34:0] corrected_y;
 
   always_ff @(posedge stage_clk[STAGES-1]) begin
-    gain_high_x <= ((gain_input_x <<< 16) + (gain_input_x <<< 14)) - ((gain_input_x <<< 11) + (gain_input_x <<< 8));
-    gain_low_x <= ((gain_input_x <<< 3) - (gain_input_x <<< 5)) + ((gain_input_x <<< 1) + ROUND_HALF);
-    gain_high_y <= ((gain_input_y <<< 16) + (gain_input_y <<< 14)) - ((gain_input_y <<< 11) + (gain_input_y <<< 8));
-    gain_low_y <= ((gain_input_y <<< 3) - (gain_input_y <<< 5)) + ((gain_input_y <<< 1) + ROUND_HALF);
+    {gain_carry_x, gain_sum_x} <= gain_terms(x[ITERATIONS]);
+    {gain_carry_y, gain_sum_y} <= gain_terms(y[ITERATIONS]);
   end
 
-  assign gain_sum_x = gain_high_x + gain_low_x;
-  assign gain_sum_y = gain_high_y + gain_low_y;
+  assign corrected_x = gain_sum_x + gain_carry_x;
+  assign corrected_y = gain_sum_y + gain_carry_y;
 
   always_ff @(posedge stage_clk[STAGES]) begin
-    out_x <= gain_sum_x[34:17];
-    out_y <= gain_sum_y[34:17];
+    out_x <= corrected_x[34:17];
+    out_y <= corrected_y[34:17];
   end
 
 endmodule

@@ -13,7 +13,6 @@ module cordic_vectoring (
   localparam int ITERATIONS = 18;
   localparam int STAGES = ITERATIONS + 4;
   localparam logic [17:0] HALF_TURN = 18'h20000;
-  localparam logic signed [34:0] ROUND_HALF = 35'sd65536;
 
   // arctangent table, round(atan(2^-i) * 2^18 / (2 pi))
   function automatic logic [17:0] arctangent(input int i);
@@ -125,24 +124,49 @@ module cordic_vectoring (
   end
 
   // gain correction, 79594 = 2^16 + 2^14 - 2^11 - 2^8 - 2^5 + 2^3 + 2^1
-  logic signed [34:0] gain_input;
-  logic signed [34:0] gain_high;
-  logic signed [34:0] gain_low;
-  logic        [17:0] gain_angle;
-  logic signed [34:0] gain_sum;
+  // the first stage reduces the seven terms and the rounding constant to a sum and a carry word
+  // without carry propagation, and the second stage adds them
+  // the subtracted terms enter inverted, so their three missing ones join the rounding constant
+  localparam logic [34:0] GAIN_CONSTANT = 35'd65539;
 
-  assign gain_input = 35'(x[ITERATIONS]);
+  function automatic logic [69:0] carry_save(input logic [34:0] a, input logic [34:0] b, input logic [34:0] c);
+    logic [34:0] sum;
+    logic [34:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  function automatic logic [69:0] gain_terms(input logic [17:0] value);
+    logic [34:0] v;
+    logic [69:0] first;
+    logic [69:0] second;
+    logic [69:0] third;
+    logic [69:0] fourth;
+    logic [69:0] fifth;
+    v = {{17{value[17]}}, value};
+    first = carry_save(v << 16, v << 14, ~(v << 11));
+    second = carry_save(~(v << 8), ~(v << 5), v << 3);
+    third = carry_save(first[34:0], first[69:35], second[34:0]);
+    fourth = carry_save(second[69:35], v << 1, GAIN_CONSTANT);
+    fifth = carry_save(third[34:0], third[69:35], fourth[34:0]);
+    return carry_save(fifth[34:0], fifth[69:35], fourth[69:35]);
+  endfunction
+
+  logic [34:0] gain_sum;
+  logic [34:0] gain_carry;
+  logic [17:0] gain_angle;
+  logic [34:0] corrected;
 
   always_ff @(posedge stage_clk[STAGES-1]) begin
-    gain_high <= ((gain_input <<< 16) + (gain_input <<< 14)) - ((gain_input <<< 11) + (gain_input <<< 8));
-    gain_low <= ((gain_input <<< 3) - (gain_input <<< 5)) + ((gain_input <<< 1) + ROUND_HALF);
+    {gain_carry, gain_sum} <= gain_terms(x[ITERATIONS]);
     gain_angle <= z[ITERATIONS];
   end
 
-  assign gain_sum = gain_high + gain_low;
+  assign corrected = gain_sum + gain_carry;
 
   always_ff @(posedge stage_clk[STAGES]) begin
-    out_magnitude <= gain_sum[34:17];
+    out_magnitude <= corrected[34:17];
     out_angle <= gain_angle;
   end
 

@@ -39,3 +39,32 @@ regfile:
 	$(BUILD)/regfile_obj/Vgivens_regfile_tb +seed=$(SEED)
 	iverilog -g2012 -o $(BUILD)/regfile.vvp $(BENCH)/givens_regfile_tb.sv $(ROOT)/rtl/givens_regfile.sv $(BENCH)/clock_gate.sv
 	vvp -n $(BUILD)/regfile.vvp +seed=$(SEED)
+
+# trial synthesis at SS, LVT, for cell counts and a timing estimate without wires
+LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIB_DIR := $(BUILD)/lib
+LIBS := asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120 asap7sc7p5t_AO_LVT_SS_nldm_211120 asap7sc7p5t_OA_LVT_SS_nldm_211120 asap7sc7p5t_INVBUF_LVT_SS_nldm_220122
+MODULES := givens_regfile cordic_vectoring cordic_rotation
+PERIOD ?= 1000
+
+$(LIB_DIR)/%.lib: $(LIBERTY)/%.lib.gz
+	mkdir -p $(LIB_DIR)
+	zcat $< > $@
+
+$(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib: $(LIBERTY)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+	mkdir -p $(LIB_DIR)
+	cp $< $@
+
+synth: $(foreach lib,$(LIBS),$(LIB_DIR)/$(lib).lib) $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+	mkdir -p $(BUILD)/synth
+	for top in $(MODULES); do \
+	  rm -f $(BUILD)/synth/$$top.* ; \
+	  ROOT=$(ROOT) TOP=$$top OUT=$(BUILD)/synth LIB_DIR=$(LIB_DIR) yosys -q -l $(BUILD)/synth/$$top.log -c $(BENCH)/synth.tcl > /dev/null || exit 1 ; \
+	  TOP=$$top OUT=$(BUILD)/synth LIB_DIR=$(LIB_DIR) PERIOD=$(PERIOD) sta -no_init -exit $(BENCH)/sta.tcl > $(BUILD)/synth/$$top.timing 2>&1 || exit 1 ; \
+	done
+	for top in $(MODULES); do \
+	  grep -q '^wns' $(BUILD)/synth/$$top.timing || { echo "$$top: no timing result" ; exit 1 ; } ; \
+	  echo "$$top: $$(grep -E 'cells$$' $(BUILD)/synth/$$top.stat | awk '{print $$1}') cells" ; \
+	  grep '^summary' $(BUILD)/synth/$$top.timing ; \
+	done
+	! grep -l VIOLATED $(foreach top,$(MODULES),$(BUILD)/synth/$(top).timing)

@@ -99,6 +99,10 @@ def main():
     cases = [(x, y, a) for x, y in corner_points() for a in corner_angles()]
     cases += [(*random_point(rng, NORM_LIMIT), rng.randrange(1 << 18)) for _ in range(RANDOM_VECTORS)]
     cases += [(*wide_point(rng), rng.randrange(1 << 18)) for _ in range(WIDE_VECTORS)]
+
+    # every angle once, since the angle path does not depend on x and y and its registers are
+    # only as wide as its range
+    cases += [(*random_point(rng, NORM_LIMIT), angle) for angle in range(1 << 18)]
     cases = [c for c in cases if fits(cordic.rotation, *c)]
     with open(args.out / "rotation.hex", "w") as f:
         for x, y, angle in cases:
