@@ -124,9 +124,8 @@ module cordic_vectoring (
   end
 
   // gain correction, 79594 = 2^16 + 2^14 - 2^11 - 2^8 - 2^5 + 2^3 + 2^1
-  // the first stage reduces the seven terms and the rounding constant to a sum and a carry word
-  // without carry propagation, and the second stage adds them
-  // the subtracted terms enter inverted, so their three missing ones join the rounding constant
+  // the first stage reduces the terms to a carry-save pair, the second stage adds the pair
+  // subtracted terms enter inverted, so the rounding constant 2^16 carries their three ones
   localparam logic [34:0] GAIN_CONSTANT = 35'd65539;
 
   function automatic logic [69:0] carry_save(input logic [34:0] a, input logic [34:0] b, input logic [34:0] c);

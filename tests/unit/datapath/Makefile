@@ -33,12 +33,14 @@ rotation: $(VECTORS)
 	iverilog -g2012 -o $(BUILD)/rotation.vvp $(BENCH)/cordic_rotation_tb.sv $(ROOT)/rtl/cordic_rotation.sv $(BENCH)/clock_gate.sv
 	vvp -n $(BUILD)/rotation.vvp +vectors=$(BUILD)/vectors/rotation.hex +seed=$(SEED)
 
-# register file against a reference array
+# register file against a reference array, at the sizes of four, six and eight slots
 regfile:
-	verilator $(VERILATOR_FLAGS) --top-module givens_regfile_tb -Mdir $(BUILD)/regfile_obj $(BENCH)/givens_regfile_tb.sv $(ROOT)/rtl/givens_regfile.sv $(BENCH)/clock_gate.sv
-	$(BUILD)/regfile_obj/Vgivens_regfile_tb +seed=$(SEED)
-	iverilog -g2012 -o $(BUILD)/regfile.vvp $(BENCH)/givens_regfile_tb.sv $(ROOT)/rtl/givens_regfile.sv $(BENCH)/clock_gate.sv
-	vvp -n $(BUILD)/regfile.vvp +seed=$(SEED)
+	for entries in 48 32 64; do \
+	  verilator $(VERILATOR_FLAGS) -GENTRIES=$$entries --top-module givens_regfile_tb -Mdir $(BUILD)/regfile_$${entries}_obj $(BENCH)/givens_regfile_tb.sv $(ROOT)/rtl/givens_regfile.sv $(BENCH)/clock_gate.sv || exit 1 ; \
+	  $(BUILD)/regfile_$${entries}_obj/Vgivens_regfile_tb +seed=$(SEED) || exit 1 ; \
+	  iverilog -g2012 -P givens_regfile_tb.ENTRIES=$$entries -o $(BUILD)/regfile_$$entries.vvp $(BENCH)/givens_regfile_tb.sv $(ROOT)/rtl/givens_regfile.sv $(BENCH)/clock_gate.sv || exit 1 ; \
+	  vvp -n $(BUILD)/regfile_$$entries.vvp +seed=$(SEED) || exit 1 ; \
+	done
 
 # trial synthesis at SS, LVT, for cell counts and a timing estimate without wires
 LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -62,9 +64,9 @@ synth: $(foreach lib,$(LIBS),$(LIB_DIR)/$(lib).lib) $(LIB_DIR)/asap7sc7p5t_SEQ_L
 	  ROOT=$(ROOT) TOP=$$top OUT=$(BUILD)/synth LIB_DIR=$(LIB_DIR) yosys -q -l $(BUILD)/synth/$$top.log -c $(BENCH)/synth.tcl > /dev/null || exit 1 ; \
 	  TOP=$$top OUT=$(BUILD)/synth LIB_DIR=$(LIB_DIR) PERIOD=$(PERIOD) sta -no_init -exit $(BENCH)/sta.tcl > $(BUILD)/synth/$$top.timing 2>&1 || exit 1 ; \
 	done
-	for top in $(MODULES); do \
+	@for top in $(MODULES); do \
 	  grep -q '^wns' $(BUILD)/synth/$$top.timing || { echo "$$top: no timing result" ; exit 1 ; } ; \
 	  echo "$$top: $$(grep -E 'cells$$' $(BUILD)/synth/$$top.stat | awk '{print $$1}') cells" ; \
 	  grep '^summary' $(BUILD)/synth/$$top.timing ; \
 	done
-	! grep -l VIOLATED $(foreach top,$(MODULES),$(BUILD)/synth/$(top).timing)
+	@! grep -l VIOLATED $(foreach top,$(MODULES),$(BUILD)/synth/$(top).timing)

@@ -1,8 +1,9 @@
 `timescale 1ns / 1ps
 
-module givens_regfile_tb;
+module givens_regfile_tb #(
+  parameter int ENTRIES = 48
+);
 
-  localparam int ENTRIES = 48;
   localparam int CYCLES = 50000;
 
   logic        clk = 1'b0;
@@ -26,9 +27,9 @@ module givens_regfile_tb;
     .write_data   (write_data)
   );
 
-  // reference
-  logic [35:0] model_data [ENTRIES];
-  logic        model_written [ENTRIES];
+  // reference, over the whole address space
+  logic [35:0] model_data [64];
+  logic        model_written [64];
 
   int errors = 0;
   int reads_checked = 0;
@@ -76,7 +77,7 @@ module givens_regfile_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
-    for (int e = 0; e < ENTRIES; e++) begin
+    for (int e = 0; e < 64; e++) begin
       model_written[e] = 1'b0;
     end
     for (int w = 0; w < 2; w++) begin
@@ -125,7 +126,7 @@ module givens_regfile_tb;
     end
 
     if (errors == 0 && bypass_0_count > 1000 && bypass_1_count > 1000 && both_count > 100) begin
-      $display("PASS givens_regfile: %0d reads, %0d through port 0 bypass, %0d through port 1 bypass, %0d with both", reads_checked, bypass_0_count, bypass_1_count, both_count);
+      $display("PASS givens_regfile, %0d entries: %0d reads, %0d through port 0 bypass, %0d through port 1 bypass, %0d with both", ENTRIES, reads_checked, bypass_0_count, bypass_1_count, both_count);
     end else begin
       $fatal(1, "FAIL givens_regfile: %0d errors in %0d reads, bypass counts %0d %0d %0d", errors, reads_checked, bypass_0_count, bypass_1_count, both_count);
     end
