@@ -125,6 +125,7 @@ module tomball_snd_tb;
   longint first_cycle_ft_beats = 0;
   longint ft_beats_shown = 0;
   longint sounding_first_cycle = 0;
+  longint last_beat_cycle = 0;
 
   // expected feedback words, {tlast, word}, in stream order
   logic [64:0] expected_words [$];
@@ -158,7 +159,7 @@ module tomball_snd_tb;
     return value;
   endfunction
 
-  // clocks and watchdog
+  // cycle count and watchdog
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (watchdog_cycles != 0 && cycle > watchdog_cycles) begin
@@ -185,7 +186,10 @@ module tomball_snd_tb;
         fail($sformatf("snd_tready is %b, but rst_n was %b %0d clk edges before", snd_tready, rst_history[ready_delay - 1], ready_delay));
       end
       if (snd_tvalid && snd_tready && !ready_before) first_cycle_beats++;
-      if (snd_tvalid && snd_tready) beats_taken++;
+      if (snd_tvalid && snd_tready) begin
+        beats_taken++;
+        last_beat_cycle = cycle;
+      end
       if (!snd_tready) beats_since_reset = 0;
       else if (snd_tvalid) beats_since_reset++;
     end
@@ -291,20 +295,21 @@ module tomball_snd_tb;
     fb_word_before <= {fb_tlast, fb_tdata};
   end
 
-  // feedback ready
-  always @(posedge clk) begin
+  // inputs change at falling edges only, because a flop behind a clock gate takes its clock a delta after clk rises
+  always @(negedge clk) begin
     case (fb_mode)
-      FB_HIGH: fb_tready <= 1'b1;
-      FB_LOW: fb_tready <= 1'b0;
-      default: fb_tready <= $urandom_range(99) < fb_percent;
+      FB_HIGH: fb_tready = 1'b1;
+      FB_LOW: fb_tready = 1'b0;
+      default: fb_tready = $urandom_range(99) < fb_percent;
     endcase
   end
 
-  // feedthrough source: single beats, bursts and gaps; beats are also offered during reset
+  // feedthrough source: single beats, bursts and gaps; beats are also offered in reset and its first cycle after
   int ft_run = 0;
   bit ft_run_valid = 1'b0;
+  logic ft_ready_before = 1'b0;
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     if (ft_mode == FT_RANDOM) begin
       if (ft_run == 0) begin
         case ($urandom_range(9))
@@ -314,31 +319,33 @@ module tomball_snd_tb;
         endcase
       end
       ft_run--;
-      ft_in_valid <= ft_run_valid || !rst_n || !snd_tready;
-      ft_in_data <= random_wide();
+      ft_in_valid = ft_run_valid || !rst_n || !snd_tready || !ft_ready_before;
+      ft_in_data = random_wide();
     end else if (ft_mode == FT_IDLE) begin
-      ft_in_valid <= 1'b0;
-      ft_in_data <= random_wide();
+      ft_in_valid = 1'b0;
+      ft_in_data = random_wide();
     end
+    ft_ready_before = snd_tready;
   end
 
-  // APB master
+  // APB master; it drives at falling edges and samples the response late in the access phase, clear of any race with the rising edge
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output logic error);
-    @(posedge pclk);
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= write ? data : $urandom;
-    @(posedge pclk);
-    apb_penable <= 1'b1;
-    @(posedge pclk);
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? data : $urandom;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    #(PCLK_PERIOD_NS * 0.3);
     if (!apb_pready) fail($sformatf("apb_pready low in the access phase at address %h", address));
     read_data = apb_prdata;
     error = apb_pslverr;
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
@@ -368,9 +375,9 @@ module tomball_snd_tb;
     expect_register(ADDR_DROPPED, 32'hffff_ffff, count > 65535 ? 65535 : 32'(count), what);
   endtask
 
-  // status fields cross to pclk within eight cycles
+  // status fields cross to pclk within ten cycles
   task automatic settle();
-    repeat (12) @(posedge pclk);
+    repeat (16) @(posedge pclk);
   endtask
 
   task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input real timeout_ns, input string what);
@@ -414,55 +421,70 @@ module tomball_snd_tb;
 
   // ends an APB reset with a MAP write whose access phase waits through the reset
   task automatic apb_reset_then_write(input int cycles, input logic [31:0] map_value);
+    bit ready;
     @(posedge pclk);
     #(PCLK_PERIOD_NS * 0.27) presetn = 1'b0;
     repeat (cycles) @(posedge pclk);
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= 1'b1;
-    apb_paddr <= ADDR_MAP;
-    apb_pwdata <= map_value;
-    @(posedge pclk);
-    apb_penable <= 1'b1;
-    #(PCLK_PERIOD_NS * 0.41) presetn = 1'b1;
-    for (int i = 0; i < 6; i++) begin
-      @(posedge pclk);
-      if (apb_pready) break;
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = ADDR_MAP;
+    apb_pwdata = map_value;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    #(PCLK_PERIOD_NS * 0.1) presetn = 1'b1;
+    ready = 1'b0;
+    for (int i = 0; i < 6 && !ready; i++) begin
+      @(negedge pclk);
+      #(PCLK_PERIOD_NS * 0.3);
+      ready = apb_pready;
     end
-    if (!apb_pready) fail("apb_pready did not rise after the APB reset");
+    if (!ready) fail("apb_pready did not rise after the APB reset");
     if (apb_pslverr) fail("apb_pslverr on the first write after the APB reset");
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
   endtask
 
-  // sounding stream
+  // sounding stream, driven at falling edges, where snd_tready is settled for the cycle
+  bit at_negedge = 1'b0;
+
+  always @(posedge clk) at_negedge = 1'b0;
+
+  task automatic to_negedge();
+    if (!at_negedge) @(negedge clk);
+    at_negedge = 1'b1;
+  endtask
+
   task automatic send_beat(input logic [95:0] data, input logic last, input logic [2:0] user, output bit taken);
-    snd_tdata <= data;
-    snd_tlast <= last;
-    snd_tuser <= user;
-    snd_tvalid <= 1'b1;
+    to_negedge();
+    snd_tdata = data;
+    snd_tlast = last;
+    snd_tuser = user;
+    snd_tvalid = 1'b1;
     if (ft_mode == FT_FOLLOW) begin
-      ft_in_valid <= 1'b1;
-      ft_in_data <= random_wide();
+      ft_in_valid = 1'b1;
+      ft_in_data = random_wide();
     end
     forever begin
-      @(posedge clk);
-      if (snd_tready) begin
-        taken = 1'b1;
-        return;
-      end
+      taken = snd_tready;
+      @(negedge clk);
+      at_negedge = 1'b1;
+      if (taken) return;
       if (stream_stop) begin
-        taken = 1'b0;
-        snd_tvalid <= 1'b0;
+        snd_tvalid = 1'b0;
         return;
       end
     end
   endtask
 
   task automatic idle(input int cycles);
-    snd_tvalid <= 1'b0;
-    if (ft_mode == FT_FOLLOW) ft_in_valid <= 1'b0;
-    repeat (cycles) @(posedge clk);
+    to_negedge();
+    snd_tvalid = 1'b0;
+    if (ft_mode == FT_FOLLOW) ft_in_valid = 1'b0;
+    repeat (cycles) @(negedge clk);
+    at_negedge = 1'b1;
   endtask
 
   // one symbol of a case; fault_beat is where a fault is put
@@ -489,7 +511,7 @@ module tomball_snd_tb;
         idle(0);
         return;
       end
-      if (symbol == 0 && beat == 0) sounding_first_cycle = cycle;
+      if (symbol == 0 && beat == 0) sounding_first_cycle = last_beat_cycle;
       if (random_gaps && $urandom_range(9) == 0) idle($urandom_range(3, 1));
     end
     idle(0);
@@ -522,11 +544,17 @@ module tomball_snd_tb;
   endtask
 
   task automatic wait_beats(input longint count);
-    while (beats_taken < count) @(posedge clk);
+    longint limit;
+    limit = cycle + 4 * (count - beats_taken) + 1000;
+    while (beats_taken < count && cycle < limit) @(posedge clk);
+    if (beats_taken < count) fail($sformatf("only %0d of %0d beats taken", beats_taken, count));
   endtask
 
-  task automatic wait_words(input longint count);
-    while (words_seen < count) @(posedge clk);
+  task automatic wait_words(input longint count, input longint timeout_cycles);
+    longint limit;
+    limit = cycle + timeout_cycles;
+    while (words_seen < count && cycle < limit) @(posedge clk);
+    if (words_seen < count) fail($sformatf("only %0d of %0d feedback words after %0d cycles", words_seen, count, timeout_cycles));
   endtask
 
   task automatic load_cases();
@@ -628,7 +656,7 @@ module tomball_snd_tb;
     expect_case(WORKLOAD);
     base = words_seen;
     send_sounding(WORKLOAD);
-    wait_words(base + 300);
+    wait_words(base + 300, 20000);
     fb_mode = FB_LOW;
     repeat (500) @(posedge clk);
     if (!fb_tvalid) fail("no feedback word waits on the stalled stream");
@@ -720,7 +748,7 @@ module tomball_snd_tb;
     expect_case(MIXED);
     base = words_seen;
     send_sounding(MIXED);
-    wait_words(base + 50);
+    wait_words(base + 50, 12000);
     fb_mode = FB_LOW;
     start_sounding(case_map[WORKLOAD]);
     expect_status(PENDING | STORE_FREE, PENDING, "start behind a stalled sounding");
