@@ -915,7 +915,7 @@ module tomball_snd_tb;
 
   // Nc = 1 and inactive pairs, with random ready
   task automatic test_mixed();
-    watchdog_cycles = 40000;
+    watchdog_cycles = 50000;
     power_up();
     ft_mode = FT_RANDOM;
     fb_mode = FB_RANDOM;
@@ -927,6 +927,15 @@ module tomball_snd_tb;
     wait_drained(25000, "mixed");
     settle();
     expect_status(STATUS_ALL, IDLE_STATUS | DONE, "STATUS after the mixed case");
+    apb_write(ADDR_STATUS, DONE);
+
+    // no active pair: the sounding is taken in and gives no word
+    start_sounding(32'h0000_f1c0);
+    wait_armed(2000.0, "start with no active pair");
+    send_sounding(MIXED);
+    repeat (500) @(posedge clk);
+    settle();
+    expect_status(STATUS_ALL, IDLE_STATUS | DONE, "STATUS after a sounding with no active pair");
   endtask
 
   // zero and near-zero elements, with random idle cycles between beats
