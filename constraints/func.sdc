@@ -1,0 +1,88 @@
+# clocks
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAM views exist at the typical corner only, so they take 10% instead of 5%
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64}]
+
+# boundary
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports {ft_out_data* ft_out_valid}]
+
+# functional mode holds the scan enable low, which also frees every clock gate's test enable
+set_case_analysis 0 [get_ports scan_en]
+
+source /opt/signoff/sdc.tcl
+
+# sounding stream
+set core [at_mean_arrival clk]
+set_input_delay {*}$core -max 400 [get_ports {snd_tdata* snd_tvalid snd_tlast snd_tuser*}]
+set_input_delay {*}$core -min 0 [get_ports {snd_tdata* snd_tvalid snd_tlast snd_tuser*}]
+set_output_delay {*}$core -max 400 [get_ports snd_tready]
+set_output_delay {*}$core -min 0 [get_ports snd_tready]
+
+# feedthrough
+set_input_delay {*}$core -max 550 [get_ports {ft_in_data* ft_in_valid}]
+set_input_delay {*}$core -min 0 [get_ports {ft_in_data* ft_in_valid}]
+set_output_delay {*}$core -max 550 [get_ports {ft_out_data* ft_out_valid}]
+set_output_delay {*}$core -min 0 [get_ports {ft_out_data* ft_out_valid}]
+
+# feedback stream
+set_input_delay {*}$core -max 450 [get_ports fb_tready]
+set_input_delay {*}$core -min 0 [get_ports fb_tready]
+set_output_delay {*}$core -max 450 [get_ports {fb_tdata* fb_tvalid fb_tlast}]
+set_output_delay {*}$core -min 0 [get_ports {fb_tdata* fb_tvalid fb_tlast}]
+
+# APB
+set apb [at_mean_arrival pclk]
+set_input_delay {*}$apb -max 5000 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+set_input_delay {*}$apb -min 0 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+set_output_delay {*}$apb -max 5000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$apb -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+# scan ports stay timed in functional mode, at the share of their clock that shift mode gives them
+set scan_core_in {}
+set scan_core_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend scan_core_in [get_ports "scan_in\[$chain\]"]
+  lappend scan_core_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 300 $scan_core_in
+set_input_delay {*}$core -min 0 $scan_core_in
+set_output_delay {*}$core -max 300 $scan_core_out
+set_output_delay {*}$core -min 0 $scan_core_out
+set_input_delay {*}$apb -max 3000 [get_ports {scan_in[15]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb -max 3000 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
+
+# crossings
+# clk and pclk are asynchronous: every path between them ends in a synchronizer or in data held
+# under a synchronized handshake, so it is bounded to one core period and its hold check is dropped
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# resets
+# rst_n and presetn are asynchronous pins that reach only the first stage of their own reset
+# synchronizer. Each is launched from its own domain's clock so that the path is timed at all, then
+# bounded like a crossing and relieved of its hold check.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$apb 0 [get_ports presetn]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -1,0 +1,141 @@
+# design
+set design tomball_snd
+set root [file normalize [file join [file dirname [info script]] ..]]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? [file normalize $::env(BUILD_DIR)] : "$root/build/$design"}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set sdc_func $root/constraints/func.sdc
+set sdc_shift $root/constraints/shift.sdc
+
+# stage folders
+set synth_dir $build_dir/synth
+set floorplan_dir $build_dir/floorplan
+set scan_dir $build_dir/scan
+set pdn_dir $build_dir/pdn
+set place_dir $build_dir/place
+
+# kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set site asap7sc7p5t
+set vt_main L
+set vt_speed SL
+set vt_names {L LVT SL SLVT}
+set macro_masters {fakeram7_256x256 fakeram_256x64}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set buffer_cell BUFx2_ASAP7_75t_L
+set tap_cell TAPCELL_ASAP7_75t_L
+set flop_scan_twin {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set timing_corners {SS}
+
+# M8 and M9 resistance from the extraction rules; the platform gives them none
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# the platform's bars, and DFFHQx4, which has no scan twin
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+proc cell_lefs {} {
+  global platform vt_main vt_speed macro_masters
+  set files {}
+  foreach vt [list $vt_main $vt_speed] {
+    lappend files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macro_masters {
+    lappend files $platform/lef/$macro.lef
+  }
+  return $files
+}
+
+# corner is SS, TT or FF
+proc liberty_files {corner vts} {
+  global lib_dir vt_names
+  set files {}
+  foreach vt $vts {
+    set name [dict get $vt_names $vt]
+    lappend files $lib_dir/asap7sc7p5t_AO_${name}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${name}_${corner}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_OA_${name}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SIMPLE_${name}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${name}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+proc macro_liberty_files {} {
+  global lib_dir macro_masters
+  set files {}
+  foreach macro $macro_masters {
+    lappend files $lib_dir/$macro.lib
+  }
+  return $files
+}
+
+# synth
+set synth_corner SS
+set synth_clock_ps 1000
+# the flow's script named for area is the one that maps for delay, then buffers and sizes against -D
+set abc_script $::env(FLOW_HOME)/scripts/abc_area.script
+set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load_ff 3.898
+
+# floorplan
+set utilization 0.52
+set aspect_ratio 1.3
+# 2.16 um is a whole number of rows (0.27), sites (0.054) and M4/M5 tracks (0.048)
+set core_margin 2.16
+set grid_x 0.432
+set grid_y 2.16
+set macro_halo 2.0
+set channel_width 24.0
+set fifo_channel_width 12.0
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set ft_pin_pitch 0.144
+set pin_pitch 0.192
+
+# scan
+set scan_chains_core 15
+set scan_chains_apb 1
+set scan_gate_cell AND2x2_ASAP7_75t_L
+set sync_first_stage *first_stage*
+
+# pdn
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_pitch 21.6
+set sram_m5_width 0.12
+set sram_m5_pitch 2.16
+# where placement puts the register file, west of centre in the engine band, as fractions of the core
+set regfile_region {0.16 0.48 0.56 0.74}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# route
+set min_signal_layer M2
+set max_signal_layer M7
+set supply_top_layers {M8 M9}
+
+# place
+set place_density 0.62
+set place_timing_driven 1
+set max_displacement {80 40}
+
+# reports
+set regfile_entries {u_engine.u_regfile.entry_data*}
+set regfile_read_addresses {u_engine.u_sequencer.read_addr*}
+set regfile_write_ports {u_engine.u_sequencer.write_addr* u_engine.u_sequencer.write_enable* u_engine.u_sequencer.write_source*}
+set cordic_inputs {u_engine.u_vectoring.input_* u_engine.u_rotation_real.input_* u_engine.u_rotation_imaginary.input_*}
+set cordic_outputs {u_engine.u_vectoring.out_* u_engine.u_rotation_real.out_* u_engine.u_rotation_imaginary.out_*}
+set speed_share_limit 0.32
