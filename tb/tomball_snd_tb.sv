@@ -419,8 +419,8 @@ module tomball_snd_tb;
     fail("snd_tready did not rise after the core reset");
   endtask
 
-  // ends an APB reset with a MAP write whose access phase waits through the reset
-  task automatic apb_reset_then_write(input int cycles, input logic [31:0] map_value);
+  // ends an APB reset with a MAP access whose access phase waits through the reset
+  task automatic apb_reset_then_access(input int cycles, input bit write, input logic [31:0] map_value, output logic [31:0] read_data);
     bit ready;
     @(posedge pclk);
     #(PCLK_PERIOD_NS * 0.27) presetn = 1'b0;
@@ -428,7 +428,7 @@ module tomball_snd_tb;
     @(negedge pclk);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
-    apb_pwrite = 1'b1;
+    apb_pwrite = write;
     apb_paddr = ADDR_MAP;
     apb_pwdata = map_value;
     @(negedge pclk);
@@ -441,7 +441,8 @@ module tomball_snd_tb;
       ready = apb_pready;
     end
     if (!ready) fail("apb_pready did not rise after the APB reset");
-    if (apb_pslverr) fail("apb_pslverr on the first write after the APB reset");
+    if (apb_pslverr) fail("apb_pslverr on the first access after the APB reset");
+    read_data = apb_prdata;
     @(negedge pclk);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -624,6 +625,7 @@ module tomball_snd_tb;
 
   // each reset alone, in mid-traffic, and the first cycle after it
   task automatic test_resets();
+    logic [31:0] data;
     longint base;
     longint first_beats;
     watchdog_cycles = 110000;
@@ -701,7 +703,7 @@ module tomball_snd_tb;
       send_sounding(SECOND);
       begin
         wait_beats(base + 4200);
-        apb_reset_then_write(3, case_map[MIXED]);
+        apb_reset_then_access(3, 1'b1, case_map[MIXED], data);
         expect_register(ADDR_MAP, 32'hffff_ffff, case_map[MIXED], "MAP written in the first cycle after the APB reset");
         expect_register(ADDR_CTRL, 32'hffff_ffff, 32'h0, "CTRL after the APB reset");
         settle();
@@ -715,6 +717,7 @@ module tomball_snd_tb;
 
   // random feedthrough traffic across core and APB resets
   task automatic test_feedthrough();
+    logic [31:0] data;
     longint first_ft;
     watchdog_cycles = 20000;
     power_up();
@@ -725,7 +728,9 @@ module tomball_snd_tb;
     repeat (1500) @(posedge clk);
     core_reset(1);
     repeat (1500) @(posedge clk);
-    apb_reset_then_write(3, 32'h0);
+    apb_write(ADDR_MAP, 32'h0000_5a3c);
+    apb_reset_then_access(3, 1'b0, 32'h0, data);
+    if (data != 32'h0) fail($sformatf("MAP reads %h in the first cycle after the APB reset", data));
     repeat (500) @(posedge clk);
     core_reset(2);
     repeat (2000) @(posedge clk);
@@ -959,7 +964,7 @@ module tomball_snd_tb;
   task automatic test_apb();
     logic [31:0] data;
     logic error;
-    logic [11:0] unmapped [5] = '{12'h010, 12'h014, 12'h100, 12'h7fc, 12'hffc};
+    logic [11:0] unmapped [$];
     watchdog_cycles = 80000;
     power_up(1'b1);
     ft_mode = FT_RANDOM;
@@ -975,6 +980,10 @@ module tomball_snd_tb;
     apb_write(ADDR_DROPPED, 32'hffff_ffff);
     expect_status(32'hffff_ffff, IDLE_STATUS, "STATUS after writes to read-only fields");
     expect_dropped(0, "DROPPED after a write");
+    // every register address with one more address bit set
+    for (int bit_index = 4; bit_index < 12; bit_index++) begin
+      for (int base = 0; base < 16; base += 4) unmapped.push_back(12'(base) | 12'(1 << bit_index));
+    end
     foreach (unmapped[i]) begin
       apb_access(1'b0, unmapped[i], 32'h0, data, error);
       if (!error) fail($sformatf("no apb_pslverr on a read of %h", unmapped[i]));
