@@ -731,6 +731,7 @@ module tomball_snd_tb;
     apb_write(ADDR_MAP, 32'h0000_5a3c);
     apb_reset_then_access(3, 1'b0, 32'h0, data);
     if (data != 32'h0) fail($sformatf("MAP reads %h in the first cycle after the APB reset", data));
+    expect_register(ADDR_MAP, 32'hffff_ffff, 32'h0, "MAP after the APB reset");
     repeat (500) @(posedge clk);
     core_reset(2);
     repeat (2000) @(posedge clk);
@@ -980,20 +981,6 @@ module tomball_snd_tb;
     apb_write(ADDR_DROPPED, 32'hffff_ffff);
     expect_status(32'hffff_ffff, IDLE_STATUS, "STATUS after writes to read-only fields");
     expect_dropped(0, "DROPPED after a write");
-    // every register address with one more address bit set
-    for (int bit_index = 4; bit_index < 12; bit_index++) begin
-      for (int base = 0; base < 16; base += 4) unmapped.push_back(12'(base) | 12'(1 << bit_index));
-    end
-    foreach (unmapped[i]) begin
-      apb_access(1'b0, unmapped[i], 32'h0, data, error);
-      if (!error) fail($sformatf("no apb_pslverr on a read of %h", unmapped[i]));
-      if (data != 32'h0) fail($sformatf("read of unmapped %h gives %h", unmapped[i], data));
-      apb_access(1'b1, unmapped[i], 32'hffff_ffff, data, error);
-      if (!error) fail($sformatf("no apb_pslverr on a write to %h", unmapped[i]));
-    end
-    expect_register(ADDR_CTRL, 32'hffff_ffff, 32'h0, "CTRL after unmapped writes");
-    expect_register(ADDR_MAP, 32'hffff_ffff, 32'h0000_a5c3, "MAP after unmapped writes");
-    expect_status(32'hffff_ffff, IDLE_STATUS, "STATUS after unmapped writes");
 
     // abort by a wrong index at the start of symbol 1; ERROR clears, ERROR_CODE stays
     start_sounding(case_map[MIXED]);
@@ -1006,6 +993,22 @@ module tomball_snd_tb;
     expect_dropped(1000, "DROPPED after a wrong index");
     apb_write(ADDR_STATUS, ERROR);
     expect_status(STATUS_ALL, IDLE_STATUS | 32'h3000, "STATUS after ERROR is cleared");
+
+    // every register address with one more address bit set, while DROPPED, MAP and STATUS are not 0
+    for (int bit_index = 4; bit_index < 12; bit_index++) begin
+      for (int base = 0; base < 16; base += 4) unmapped.push_back(12'(base) | 12'(1 << bit_index));
+    end
+    foreach (unmapped[i]) begin
+      apb_access(1'b0, unmapped[i], 32'h0, data, error);
+      if (!error) fail($sformatf("no apb_pslverr on a read of %h", unmapped[i]));
+      if (data != 32'h0) fail($sformatf("read of unmapped %h gives %h", unmapped[i], data));
+      apb_access(1'b1, unmapped[i], 32'hffff_ffff, data, error);
+      if (!error) fail($sformatf("no apb_pslverr on a write to %h", unmapped[i]));
+    end
+    expect_register(ADDR_CTRL, 32'hffff_ffff, 32'h0, "CTRL after unmapped writes");
+    expect_register(ADDR_MAP, 32'hffff_ffff, case_map[MIXED], "MAP after unmapped writes");
+    expect_status(32'hffff_ffff, IDLE_STATUS | 32'h3000, "STATUS after unmapped writes");
+    expect_dropped(1000, "DROPPED after unmapped writes");
 
     // sounding with the mixed map, then a start during its drain with the second map
     start_sounding(case_map[MIXED]);
