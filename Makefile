@@ -68,4 +68,4 @@ $(BUILD)/place/place.odb: $(BUILD)/pdn/pdn.odb flow/place.tcl flow/scan_stitch.t
 ci-flow: place
 	$(call logged,$(OPENROAD) flow/checks.tcl,$(BUILD)/ci/checks.log)
 	$(call logged,$(OPENROAD) scripts/check_floorplan.tcl,$(BUILD)/ci/check_floorplan.log)
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/place.odb --out $(BUILD)/early
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/place/place.odb --out $(BUILD)/early

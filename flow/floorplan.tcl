@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
 
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $grid_x) * $grid_x}]
-set core_height [expr {ceil($core_width / $aspect_ratio / $grid_y) * $grid_y}]
+set core_height [expr {round($core_width / $aspect_ratio / $grid_y) * $grid_y}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: cells %.1f um2 with scan, macros %.1f um2, at %.0f%% a core of %.3f x %.3f um, die %.3f x %.3f um" \
@@ -111,15 +111,17 @@ proc bus_bits {pattern} {
   return [lsort -dictionary $names]
 }
 
+# locations are pin centres, half a pin length inside the die
 proc place_pin_row {names edge start pitch} {
   global die_width die_height pin_layer_horizontal pin_layer_vertical
+  set inside 0.096
   set position $start
   foreach name $names {
     switch $edge {
-      west  { set location [list 0 $position]; set layer $pin_layer_horizontal; set size {0.192 0.024} }
-      east  { set location [list $die_width $position]; set layer $pin_layer_horizontal; set size {0.192 0.024} }
-      south { set location [list $position 0]; set layer $pin_layer_vertical; set size {0.024 0.192} }
-      north { set location [list $position $die_height]; set layer $pin_layer_vertical; set size {0.024 0.192} }
+      west  { set location [list $inside $position]; set layer $pin_layer_horizontal; set size {0.192 0.024} }
+      east  { set location [list [expr {$die_width - $inside}] $position]; set layer $pin_layer_horizontal; set size {0.192 0.024} }
+      south { set location [list $position $inside]; set layer $pin_layer_vertical; set size {0.024 0.192} }
+      north { set location [list $position [expr {$die_height - $inside}]]; set layer $pin_layer_vertical; set size {0.024 0.192} }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     set position [expr {$position + $pitch}]

@@ -31,7 +31,11 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
-# repair buffers on long wires can land over the macros, far from a free row
+# repair buffers on long wires can land over the macros, far from a free row, and legalizing them
+# breaks the slews of the feedthrough's long nets: a second repair after legalization mends those
+detailed_placement -max_displacement $max_displacement
+estimate_parasitics -placement
+repair_design
 detailed_placement -max_displacement $max_displacement
 global_connect
 check_placement -verbose

@@ -61,6 +61,8 @@ proc report_stage {stage_dir label} {
   }
   puts $summary ""
   puts $summary [format "hold: worst %.1f ps, total %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  puts $summary [format "electrical: %d slew, %d capacitance, %d fanout violations" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
   puts $summary [utilization_string]
   lassign [vt_counts] main speed
   set share [expr {double($speed) / max($main + $speed, 1)}]
