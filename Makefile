@@ -19,7 +19,7 @@ define split_settings
 import re, sys
 keep = True
 for line in sys.stdin:
-    header = re.match(r"# (synth|floorplan|scan|pdn|route|place|reports)$$", line)
+    header = re.match(r"# (synth|floorplan|scan|pdn|place|cts|route|finish|eco|reports)$$", line)
     if header:
         keep = header.group(1) in sys.argv[1:]
     if keep:
