@@ -32,6 +32,18 @@ $(SETTINGS)/%.tcl: flow/config.tcl
 	@python3 -c "$$split_settings" $(subst +, ,$*) < $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# a source is a prerequisite through a stamp of its content, so that a fresh checkout of the same
+# files leaves the stages of an earlier build in place
+STAMPS := $(BUILD)/stamps
+sha = $(addprefix $(STAMPS)/,$(addsuffix .sha,$(1)))
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
 # run a tool with its log in the stage folder, and show the log's end when it fails
 define logged
 	@mkdir -p $(dir $(2))
@@ -39,7 +51,7 @@ define logged
 	@$(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
-.PHONY: synth floorplan scan pdn place ci-flow
+.PHONY: synth floorplan scan pdn place cts route final gds signoff ci ci-flow model unit xreset checks-fail FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/synth.v
@@ -47,21 +59,25 @@ floorplan: $(BUILD)/floorplan/floorplan.odb
 scan: $(BUILD)/scan/scan.odb
 pdn: $(BUILD)/pdn/pdn.odb
 place: $(BUILD)/place/place.odb
+cts: $(BUILD)/cts/cts.odb
+route: $(BUILD)/route/route.odb
+final: $(BUILD)/final/final.odb
+gds: $(BUILD)/final/final.gds
 
-$(BUILD)/synth/synth.v: flow/synth.tcl $(SETTINGS)/synth.tcl design.json $(RTL)
+$(BUILD)/synth/synth.v: $(call sha,flow/synth.tcl design.json $(RTL)) $(SETTINGS)/synth.tcl
 	$(call logged,yosys -c flow/synth.tcl,$(BUILD)/synth/synth.log)
 
-$(BUILD)/floorplan/floorplan.odb: $(BUILD)/synth/synth.v flow/floorplan.tcl flow/load.tcl $(SETTINGS)/floorplan.tcl
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/synth/synth.v $(call sha,flow/floorplan.tcl flow/load.tcl) $(SETTINGS)/floorplan.tcl
 	$(call logged,$(OPENROAD) flow/floorplan.tcl,$(BUILD)/floorplan/floorplan.log)
 
-$(BUILD)/scan/scan.odb: $(BUILD)/floorplan/floorplan.odb flow/scan.tcl flow/load.tcl $(SETTINGS)/scan.tcl
+$(BUILD)/scan/scan.odb: $(BUILD)/floorplan/floorplan.odb $(call sha,flow/scan.tcl flow/load.tcl) $(SETTINGS)/scan.tcl
 	$(call logged,$(OPENROAD) flow/scan.tcl,$(BUILD)/scan/scan.log)
 
-$(BUILD)/pdn/pdn.odb: $(BUILD)/scan/scan.odb flow/pdn.tcl flow/load.tcl $(SETTINGS)/pdn.tcl
+$(BUILD)/pdn/pdn.odb: $(BUILD)/scan/scan.odb $(call sha,flow/pdn.tcl flow/load.tcl) $(SETTINGS)/pdn.tcl
 	$(call logged,$(OPENROAD) flow/pdn.tcl,$(BUILD)/pdn/pdn.log)
 
-$(BUILD)/place/place.odb: $(BUILD)/pdn/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/report.tcl \
-		flow/layout_image.py flow/load.tcl constraints/func.sdc $(SETTINGS)/place+reports.tcl
+$(BUILD)/place/place.odb: $(BUILD)/pdn/pdn.odb $(call sha,flow/place.tcl flow/scan_stitch.tcl flow/report.tcl \
+		flow/layout_image.py flow/load.tcl constraints/func.sdc) $(SETTINGS)/place+reports.tcl
 	$(call logged,$(OPENROAD) flow/place.tcl,$(BUILD)/place/place.log)
 
 # CI: the flow through placement, its own checks, then sign-off's early checks
@@ -69,3 +85,51 @@ ci-flow: place
 	$(call logged,$(OPENROAD) flow/checks.tcl,$(BUILD)/ci/checks.log)
 	$(call logged,$(OPENROAD) scripts/check_floorplan.tcl,$(BUILD)/ci/check_floorplan.log)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/place/place.odb --out $(BUILD)/early
+
+$(BUILD)/cts/cts.odb: $(BUILD)/place/place.odb $(call sha,flow/cts.tcl flow/report.tcl flow/load.tcl \
+		constraints/func.sdc) $(SETTINGS)/cts+place+reports.tcl
+	$(call logged,$(OPENROAD) flow/cts.tcl,$(BUILD)/cts/cts.log)
+
+$(BUILD)/route/route.odb: $(BUILD)/cts/cts.odb $(call sha,flow/route.tcl flow/report.tcl flow/load.tcl \
+		constraints/func.sdc) $(SETTINGS)/route+place+reports.tcl
+	$(call logged,$(OPENROAD) flow/route.tcl,$(BUILD)/route/route.log)
+
+$(BUILD)/final/final.odb: $(BUILD)/route/route.odb $(call sha,flow/finish.tcl flow/report.tcl flow/load.tcl \
+		constraints/func.sdc) $(SETTINGS)/finish+reports.tcl
+	$(call logged,$(OPENROAD) flow/finish.tcl,$(BUILD)/final/finish.log)
+
+# GDS from the final DEF and the kit's cell layouts, by the flow's KLayout scripts where they lie
+$(BUILD)/final/final.gds: $(BUILD)/final/final.odb $(call sha,flow/gds.sh)
+	$(call logged,bash flow/gds.sh $(BUILD)/final,$(BUILD)/final/gds.log)
+
+# sign-off of the whole block, then the project's own scripts
+signoff: gds
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN)
+	$(MAKE) xreset
+
+# reference model and schedule tests
+model:
+	python3 -m pytest -q -p no:cacheprovider model
+
+# unit benches of each part
+unit:
+	$(MAKE) -C tests/unit/datapath
+	$(MAKE) -C tests/unit/engine
+	$(MAKE) -C tests/unit/front feedthrough ingest_store feedback
+	$(MAKE) -C tests/unit/apb
+
+# four-state reset simulation
+xreset:
+	bash scripts/xreset.sh
+
+# the project's own checks on inputs that must fail them
+checks-fail:
+	bash scripts/checks_fail.sh
+
+# continuous integration: the README's test command
+ci:
+	$(MAKE) model
+	$(MAKE) xreset
+	$(MAKE) checks-fail
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) ci-flow

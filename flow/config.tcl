@@ -126,11 +126,33 @@ set cut_pitch_m8_m9 0.114
 set min_signal_layer M2
 set max_signal_layer M7
 set supply_top_layers {M8 M9}
+set route_dir $build_dir/route
+set route_corners {SS FF}
+set min_clock_layer M4
+set layer_adjustment 0.25
+set droute_iterations 64
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # place
 set place_density 0.62
 set place_timing_driven 1
 set max_displacement {80 40}
+
+# cts
+set cts_dir $build_dir/cts
+set cts_corners {SS FF}
+set clock_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+# margins in ps: hold at FF covers the extracted wires that placement estimates miss
+set setup_margin 20
+set hold_margin 15
+
+# finish
+set final_dir $build_dir/final
+set finish_corners {SS}
 
 # reports
 set regfile_entries {u_engine.u_regfile.entry_data*}

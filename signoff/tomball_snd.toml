@@ -14,6 +14,13 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# scan ports in functional mode are the specification's own budgets: 30% of their clock, as in shift mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
 [[macro]]
 name = "fakeram7_256x256"
 model = ["sim/fakeram7_256x256.sv"]

@@ -1,0 +1,19 @@
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] report.tcl]
+
+read_checkpoint $route_dir/route.odb $finish_corners
+set ::clock_tree_built 1
+file mkdir $final_dir
+
+# final database, netlist and DEF for sign-off and hand-off
+write_db $final_dir/final.odb
+write_verilog $final_dir/final.v
+write_verilog -include_pwr_gnd $final_dir/final_pg.v
+write_def $final_dir/final.def
+
+# router's checker afresh, and timing with the router's wires
+tee -file $final_dir/drc_summary.txt { check_placement -verbose }
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage $final_dir "final, [join $finish_corners], functional mode, placement parasitics"

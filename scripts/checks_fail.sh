@@ -1,0 +1,36 @@
+#!/bin/bash
+# each of the project's own checks, run on an input that must fail it
+set -uo pipefail
+cd "$(dirname "$0")/.."
+failed=0
+
+# the check must fail, and say the words that its own failure prints
+expect_failure() {
+  local name=$1
+  local says=$2
+  shift 2
+  if "$@" > "build/checks_fail/$name.log" 2>&1; then
+    echo "$name: passed on a bad input"
+    failed=1
+  elif ! grep -q "$says" "build/checks_fail/$name.log"; then
+    echo "$name: failed without '$says'; see build/checks_fail/$name.log"
+    failed=1
+  else
+    echo "$name: fails on its bad input, as it must"
+  fi
+}
+
+mkdir -p build/checks_fail
+
+# Vt mix on a netlist with three SLVT cells of four
+expect_failure check_vt 'VT FAIL' python3 scripts/check_vt.py tests/cases/checks/vt_over.v
+
+# reset simulation on a copy whose core_ready flop has no reset
+copy=build/checks_fail/xreset_copy
+rm -rf "$copy"
+mkdir -p "$copy"
+cp -r rtl sim scripts tests design.json "$copy"/
+(cd "$copy" && patch -s -p1 < tests/faults/xreset_core_ready.patch)
+expect_failure xreset "XRESET FAIL" bash "$copy/scripts/xreset.sh"
+
+exit $failed
