@@ -25,6 +25,10 @@ mkdir -p build/checks_fail
 # Vt mix on a netlist with three SLVT cells of four
 expect_failure check_vt 'VT FAIL' python3 scripts/check_vt.py tests/cases/checks/vt_over.v
 
+# timing report on a file that is no database
+expect_failure timing_report 'cannot read the database' env DB=constraints/func.sdc OUT=build/checks_fail/timing_report \
+  openroad -no_init -no_splash -exit -threads 4 scripts/timing_report.tcl
+
 # reset simulation on a copy whose core_ready flop has no reset
 copy=build/checks_fail/xreset_copy
 rm -rf "$copy"
