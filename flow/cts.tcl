@@ -110,6 +110,8 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement -max_displacement $max_displacement
 
+write_checkpoint $cts_dir cts_tree
+
 # setup at SS, then hold at FF with margin, speed cells allowed from here on
 unset_dont_use [speed_cells]
 set_dont_use $dont_use

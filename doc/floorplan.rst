@@ -1,0 +1,135 @@
+Floorplan, clocking and power
+=============================
+
+The floorplan follows the data flow. The sounding input and the feedthrough enter on the west edge, the channel store fills the south band, the engine sits in the middle band above it, and the feedback FIFO and its stream leave from the north-east. The scripts in ``flow/`` find every macro and pin by query and compute every coordinate from the sizes below, so the plan is rebuilt from the netlist alone.
+
+Outline
+-------
+
+The core is sized from the synthesized scan netlist, with each flop counted at the area of its scan twin, and the eight macros, at 52% utilization and 1.3 wide to 1 tall. The first synthesis at ``USER_TONES`` = 6 gave these figures (run r01):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells with scan flops
+     - 11,136.7 um2
+   * - macros (4 x 33.25 x 84.0, 4 x 16.72 x 42.0)
+     - 13,981.0 um2
+   * - core at 52%
+     - 250.992 x 192.240 um (48,251 um2)
+   * - die, with a 2.16 um margin on each side
+     - 255.312 x 196.560 um
+
+The core width is a whole number of 0.432 um steps and the height a whole number of 2.16 um steps, and 2.16 um is a whole number of rows (0.27 um), sites (0.054 um) and M4 and M5 tracks (0.048 um). The outline is fixed at RTL freeze.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - origin (um)
+     - orientation
+     - faces
+   * - ``u_store.g_macro[0]`` (CS0)
+     - 35.154, 2.160
+     - MY
+     - channel A
+   * - ``u_store.g_macro[1]`` (CS1)
+     - 92.394, 2.160
+     - R0
+     - channel A
+   * - ``u_store.g_macro[2]`` (CS2)
+     - 129.654, 2.160
+     - MY
+     - channel B
+   * - ``u_store.g_macro[3]`` (CS3)
+     - 186.894, 2.160
+     - R0
+     - channel B
+   * - ``u_feedback.g_macro[0]`` to ``[3]``
+     - 158.220, 186.948, 207.684, 236.412 at y 152.400
+     - MY, R0, MY, R0
+     - two 12 um channels
+
+Fakeram pins lie on one vertical edge on M4, so each pair is turned to face a shared channel, where the accumulators and read registers of both macros sit. Channels A and B are 24 um wide. CS1 and CS2 stand back to back, 4 um apart. The south band is 84 um tall, which leaves 33 um strips on the west and east edges for the two feedthrough stages. Every macro has a 2 um halo, and every row segment beside a macro ends in a tap.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer and pitch
+   * - west, within the south band
+     - ``ft_in_*`` (513 pins over 73.9 um)
+     - M4, 0.144 um
+   * - east, at the heights of their ``ft_in_*`` bits
+     - ``ft_out_*``
+     - M4, 0.144 um
+   * - west, above the south band
+     - ``snd_*``
+     - M4, 0.192 um
+   * - north, above the FIFO
+     - ``fb_*``
+     - M5, 0.192 um
+   * - north-west
+     - ``pclk``, ``presetn``, ``apb_*``
+     - M5, 0.192 um
+   * - south, in channels A and B
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - M5, 0.192 um
+
+The 84 um band holds 583 M4 pin positions at 0.144 um, so all 513 feedthrough pins fit within it. Bit i of ``ft_out_*`` sits at the height of bit i of ``ft_in_*``, so each bit crosses the block on one horizontal track over the macros.
+
+Routing layers
+--------------
+
+Signals use M2 to M7 and clock nets M4 to M7. M8 and M9 carry only the power grid. The fakeram macros obstruct M1 to M4, so wires cross them on M5 to M7.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails along the rows
+   * - M5
+     - 0.120
+     - 5.4
+     - straps, every second pair left out over the register file
+   * - M6
+     - 0.288
+     - 5.4
+     - straps, every second pair left out over the register file
+   * - M7
+     - 0.544
+     - 10.8
+     - straps
+   * - M8, M9
+     - 1.6
+     - 21.6
+     - mesh; the M9 straps are the block's supply pins
+   * - M5 over each SRAM
+     - 0.120
+     - 2.16
+     - straps across the macro's M4 supply pins
+
+The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 a pitch of 0.114 um, because the default arrays break the spacing rules of V6 and V8. The drop limit is 3% on each rail, with 5 mW for each 256x256 macro and 2 mW for each 256x64 macro.
+
+Clock tree
+----------
+
+``clk`` reaches about 9,600 flops, most of them behind about 200 clock gates: one for each register-file entry, each CORDIC stage, the channel store's registers, the second feedthrough stage, the quantizer's fields and the FIFO's registers. The tree is built from LVT buffers (BUFx4, BUFx8 and a BUFx12f root) on M5, whose resistance is well below the platform's default estimate. The SRAM clock pins are taken off the tree while it is built, and each macro is then clocked from the input of the nearest leaf buffer that leads back to ``clk`` through buffers alone. The macros are therefore clocked one buffer stage ahead of the flops, which covers most of their 50 ps hold time without hold buffers on the 2,100 SRAM inputs. The constraints are read again after the tree is built, so the port budgets count from the tree's mean arrival.

@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0.63 V, 100 C with 5% derates and 30 ps setup uncertainty, unless a row says otherwise. Runs before routing use the placer's wire estimates, and every figure rests on the abstract fakeram views, so the SRAM paths are estimates. A record of each run that decided something is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r01
+     - b82c35c
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 24,197 (cells 10,216, macros 13,981)
+     - ``r01_trial_synthesis.rst``
+   * - r02
+     - b82c35c
+     - global placement
+     - +153.1
+     - 0
+     - +11.9 (ideal clocks)
+     - none (estimate)
+     - 
+     - 25,458 of a 48,251 core (52.8%)
+     - ``r02_placement.rst``
