@@ -37,4 +37,12 @@ cp -r rtl sim scripts tests design.json "$copy"/
 (cd "$copy" && patch -s -p1 < tests/faults/xreset_core_ready.patch)
 expect_failure xreset "XRESET FAIL" bash "$copy/scripts/xreset.sh"
 
+# scan shift on a copy whose chain 7 bypasses one flop
+python3 tests/cases/checks/scan_broken_link.py build/tomball_snd/place/place.v build/tomball_snd/place/scan_chains.tsv build/checks_fail/scan_broken.v
+expect_failure scan_shift 'chain 7 shifts out after 633 cycles' bash scripts/scan_shift.sh build/checks_fail/scan_broken.v
+
+# feedthrough latency on a copy with a third register on one bit
+python3 tests/cases/checks/feedthrough_extra_stage.py build/tomball_snd/place/place.v build/checks_fail/feedthrough_extra_stage.v
+expect_failure check_feedthrough 'through 3 registers, not two' python3 scripts/check_feedthrough.py build/checks_fail/feedthrough_extra_stage.v
+
 exit $failed
