@@ -51,7 +51,7 @@ define logged
 	@$(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
-.PHONY: synth floorplan scan pdn place cts route final gds signoff ci ci-flow model unit xreset checks-fail FORCE
+.PHONY: synth floorplan scan pdn place cts global_route route final gds signoff own-checks ci ci-flow model unit xreset checks-fail FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/synth.v
@@ -60,6 +60,7 @@ scan: $(BUILD)/scan/scan.odb
 pdn: $(BUILD)/pdn/pdn.odb
 place: $(BUILD)/place/place.odb
 cts: $(BUILD)/cts/cts.odb
+global_route: $(BUILD)/route/global_route.odb
 route: $(BUILD)/route/route.odb
 final: $(BUILD)/final/final.odb
 gds: $(BUILD)/final/final.gds
@@ -86,12 +87,15 @@ ci-flow: place
 	$(call logged,$(OPENROAD) scripts/check_floorplan.tcl,$(BUILD)/ci/check_floorplan.log)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/place/place.odb --out $(BUILD)/early
 
-$(BUILD)/cts/cts.odb: $(BUILD)/place/place.odb $(call sha,flow/cts.tcl flow/report.tcl flow/load.tcl \
+$(BUILD)/cts/cts.odb: $(BUILD)/place/place.odb $(call sha,flow/cts.tcl flow/port_clocks.tcl flow/report.tcl flow/load.tcl \
 		constraints/func.sdc) $(SETTINGS)/cts+place+reports.tcl
 	$(call logged,$(OPENROAD) flow/cts.tcl,$(BUILD)/cts/cts.log)
 
-$(BUILD)/route/route.odb: $(BUILD)/cts/cts.odb $(call sha,flow/route.tcl flow/report.tcl flow/load.tcl \
+$(BUILD)/route/global_route.odb: $(BUILD)/cts/cts.odb $(call sha,flow/global_route.tcl flow/report.tcl flow/load.tcl \
 		constraints/func.sdc) $(SETTINGS)/route+place+reports.tcl
+	$(call logged,$(OPENROAD) flow/global_route.tcl,$(BUILD)/route/global_route.log)
+
+$(BUILD)/route/route.odb: $(BUILD)/route/global_route.odb $(call sha,flow/route.tcl flow/load.tcl) $(SETTINGS)/route.tcl
 	$(call logged,$(OPENROAD) flow/route.tcl,$(BUILD)/route/route.log)
 
 $(BUILD)/final/final.odb: $(BUILD)/route/route.odb $(call sha,flow/finish.tcl flow/report.tcl flow/load.tcl \
@@ -102,10 +106,22 @@ $(BUILD)/final/final.odb: $(BUILD)/route/route.odb $(call sha,flow/finish.tcl fl
 $(BUILD)/final/final.gds: $(BUILD)/final/final.odb $(call sha,flow/gds.sh)
 	$(call logged,bash flow/gds.sh $(BUILD)/final,$(BUILD)/final/gds.log)
 
-# sign-off of the whole block, then the project's own scripts
+# sign-off of the whole block, then the project's own scripts on the final views
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+
 signoff: gds
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN)
-	$(MAKE) xreset
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	bash scripts/xreset.sh
+	bash scripts/scan_shift.sh $(BUILD)/final/final.v
+	python3 scripts/check_feedthrough.py $(BUILD)/final/final.v
+	python3 scripts/check_vt.py $(BUILD)/final/final.v
+	DB=$(BUILD)/final/final.odb SPEF_DIR=$(SIGNOFF_OUT)/parasitics OUT=$(BUILD)/final/timing \
+		$(OPENROAD) scripts/timing_report.tcl
 
 # reference model and schedule tests
 model:

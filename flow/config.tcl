@@ -146,6 +146,11 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
+# port registers within these limits (ps) of the mean clock arrival, early and late
+set port_early_limit 20
+set port_late_limit 40
+set port_rounds 4
+set port_delay_cell BUFx2_ASAP7_75t_L
 # margins in ps: hold at FF covers the extracted wires that placement estimates miss
 set setup_margin 20
 set hold_margin 15

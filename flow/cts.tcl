@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] port_clocks.tcl]
 
 read_checkpoint $place_dir/place.odb $cts_corners
 read_sdc $sdc_func
@@ -109,6 +110,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement -max_displacement $max_displacement
+
+# port registers to the mean arrival, then the constraints again so that the budgets' reference
+# register is chosen on the final tree
+align_port_registers $port_early_limit $port_late_limit $port_rounds $port_delay_cell
+detailed_placement -max_displacement $max_displacement
+read_sdc $sdc_func
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
 
 write_checkpoint $cts_dir cts_tree
 

@@ -1,40 +1,12 @@
 source [file join [file dirname [info script]] load.tcl]
-source [file join [file dirname [info script]] report.tcl]
 
-read_checkpoint $cts_dir/cts.odb $route_corners
-set ::clock_tree_built 1
-read_sdc $sdc_func
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-set_dont_use $dont_use
-file mkdir $route_dir
-
-# signals on M2 to M7, clocks from M4 up; M8 and M9 carry only the grid
+read_checkpoint $route_dir/global_route.odb $route_corners
+read_guides $route_dir/global_route.guide
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $layer_adjustment
 
-global_route -congestion_iterations 100 -congestion_report_file $route_dir/congestion.rpt -verbose
-
-# repair with global-route parasitics, then route the changes incrementally
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement -max_displacement $max_displacement
-global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt
-check_placement -verbose
-
-write_checkpoint $route_dir global_route
-write_guides $route_dir/route.guide
-
-estimate_parasitics -global_routing
-report_stage $route_dir "global route, [join $route_corners], functional mode"
-
-# detailed route
-set_thread_count $threads
+# detailed route on the layers that global routing used
 detailed_route -output_drc $route_dir/route_drc.rpt -output_maze $route_dir/maze.log \
-  -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -droute_end_iter $droute_iterations -verbose 1
+  -droute_end_iter $droute_iterations -verbose 1
 
 # fill every row that the cells leave free
 filler_placement $fill_cells

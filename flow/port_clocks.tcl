@@ -1,0 +1,83 @@
+# port registers of clk: flops that a clk input port reaches through logic alone, or that reach a clk output
+proc port_register_clock_pins {} {
+  set pins {}
+  set inputs [get_ports {snd_* ft_in_* fb_tready}]
+  foreach endpoint [get_fanout -from $inputs -endpoints_only -flat] {
+    set inst [get_cells -quiet -of_objects $endpoint]
+    if {![llength $inst]} continue
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {[llength $clock_pin]} {
+      dict set pins [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  set outputs [get_ports {snd_tready ft_out_* fb_tdata* fb_tvalid fb_tlast}]
+  foreach startpoint [get_fanin -to $outputs -startpoints_only -flat] {
+    # input ports that reach an output through logic start paths too
+    if {[string first / [get_full_name $startpoint]] < 0} continue
+    set inst [get_cells -quiet -of_objects $startpoint]
+    if {![llength $inst]} continue
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {[llength $clock_pin]} {
+      dict set pins [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  return [dict values $pins]
+}
+
+# the rising arrival at SS, midway between early and late, measured as the constraints' own
+# at_mean_arrival measures it
+proc clock_arrival {pin} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [sta::time_sta_ui [dict get $arrivals clk SS]]
+}
+
+# Port budgets count from the mean clock arrival, and sign-off holds port registers to within
+# 30 ps of it. The tree leaves them up to 70 ps off, so a register that is early gets a delay
+# buffer on its clock, and one that is late moves up to the input of its leaf buffer.
+proc align_port_registers {early_limit late_limit rounds delay_cell} {
+  set block [ord::get_db_block]
+  set inserted 0
+  set raised 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival clk SS]
+    set early [dict create]
+    set late {}
+    foreach pin [port_register_clock_pins] {
+      set arrival [clock_arrival $pin]
+      if {$arrival < $mean - $early_limit} {
+        set net [get_full_name [get_nets -of_objects $pin]]
+        dict lappend early $net [get_full_name $pin]
+      } elseif {$arrival > $mean + $late_limit} {
+        lappend late $pin
+      }
+    }
+    puts [format "round %d: mean %.1f ps, %d early clock nets, %d late registers" $round $mean [dict size $early] [llength $late]]
+    if {![dict size $early] && ![llength $late]} break
+
+    dict for {net pins} $early {
+      set name port_clock_delay_[incr inserted]
+      insert_buffer -buffer_cell $delay_cell -net $net -load_pins $pins -buffer_name $name -net_name ${name}_net
+    }
+
+    foreach pin $late {
+      set iterm [sta::sta_to_db_pin $pin]
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set driver_master [[[$driver getInst] getMaster] getName]
+      if {![regexp {^BUF} $driver_master]} continue
+      set parent [[[$driver getInst] findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $parent
+      incr raised
+    }
+  }
+  puts "port registers: $inserted clock delay buffers, $raised registers moved up one tree level"
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk SS]
+  set worst 0.0
+  foreach pin [port_register_clock_pins] {
+    set worst [expr {max($worst, abs([clock_arrival $pin] - $mean))}]
+  }
+  puts [format "port registers: at most %.1f ps from the mean of %.1f ps" $worst $mean]
+}
