@@ -1,0 +1,54 @@
+# Tomball-SND
+
+Tomball-SND is the uplink sounding separator and steering-angle compressor of a Wi-Fi 7 access point, built as one ASAP7 hard macro at 1.0 GHz. It takes the FFT's stream of one 80 MHz segment, separates eight spatial streams by accumulating the P-matrix inversion for every fourth tone in four 256x256 SRAMs, runs a Givens engine of one vectoring and two rotation CORDIC pipelines over each user's 4x2 channel block, and streams one 64-bit word of 802.11be MU codebook angles per user-tone to the MAC through a 1024-word FIFO of four 256x64 SRAMs. A 512-bit receive sample bus passes through with exactly two register stages. Software sets the stream-to-user map and starts a sounding over APB at 100 MHz.
+
+![Placed layout, cells coloured by unit](runs/r02_placement.png)
+
+The design is not signed off. It has been taken through global placement on the designed floorplan; the clock tree, routing and the whole sign-off run are the next work.
+
+## Targets and measured results
+
+| target | specification | measured | run, commit |
+| --- | --- | --- | --- |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, setup WNS >= 0 | +153 ps after global placement, ideal clocks, placement wire estimates (estimate) | r02, b82c35c |
+| hold at SS and FF | >= 0 | +11.9 ps at SS with ideal clocks; FF not yet timed | r02, b82c35c |
+| register-file read with bypass | one cycle | arrives at 794 ps, +147 ps (read group), +131 ps (bypass group) at SS, placement estimate | r02, b82c35c |
+| sounding time, four Nc = 2 users back to back | at most 42,000 cycles | 40,156 cycles | bench run `workload`, 86b6677 |
+| feedthrough latency | exactly two cycles | two cycles in every cycle of bench run `feedthrough`; timing check not yet run on a final netlist | bench, 9b3851c |
+| utilization at floorplan | 52% | 52.1% at floorplan, 52.8% after placement | r02, b82c35c |
+| outline | about 1.3 to 1 | core 250.992 x 192.240 um, die 255.312 x 196.560 um | r01, b82c35c |
+| cells | about 50,000 (estimate) | 86,742 after synthesis | r01, b82c35c |
+| SLVT share | at most 32% of cells | 0% after placement | r02, b82c35c |
+| static IR drop | at most 3% per rail | not yet measured | |
+| coverage | 90% of lines and branches | 99.65% of lines, 99.47% of branches | sign-off `coverage`, 9b3851c |
+| mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 19 of 20 | sign-off `mutants`, 9b3851c |
+
+Figures before routing rest on placement wire estimates and on the abstract fakeram timing views, and are estimates. `runs/index.rst` lists every run, and `signoff/pending` lists every open sign-off item with its figure.
+
+## Building and testing
+
+The test command, which CI runs:
+
+    make ci
+
+It runs the reference model's tests, the four-state reset simulation, the project's own checks on inputs that must fail them, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through global placement with its floorplan and constraint checks and `signoff run --early` on the placed database.
+
+    make synth floorplan scan pdn place cts route final gds   # the flow, stage by stage
+    make signoff                                              # everything, then the whole sign-off run
+    make unit                                                 # the unit benches of each part
+    make model                                                # the reference model's tests
+
+`THREADS` (default 8) sets the thread count of every tool. Stages are rebuilt when the content of their inputs changes. Results go to `build/`.
+
+## Tools
+
+The project needs the machine's `signoff` command (the sign-off tool), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and Python 3 with NumPy and pytest. `.ci/run` installs the Python packages when they are missing.
+
+## Documents
+
+- `doc/specification.rst`: the design, the arithmetic, the schedule, control, resets and clocks.
+- `doc/interface.rst`: ports, registers and the outcome wherever requests meet.
+- `doc/microarchitecture.rst`: the units and their ports.
+- `doc/floorplan.rst`: floorplan, pins, power grid and clock tree, with the derived sizes.
+- `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
+- `runs/`: the table of runs and a record of each run that decided something.
