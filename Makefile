@@ -138,7 +138,7 @@ unit:
 xreset:
 	bash scripts/xreset.sh
 
-# the project's own checks on inputs that must fail them
+# the project's own checks on inputs that must fail them; some are made from the placed netlist
 checks-fail:
 	bash scripts/checks_fail.sh
 
@@ -146,6 +146,6 @@ checks-fail:
 ci:
 	$(MAKE) model
 	$(MAKE) xreset
-	$(MAKE) checks-fail
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) ci-flow
+	$(MAKE) checks-fail
