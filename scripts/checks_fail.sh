@@ -45,4 +45,10 @@ expect_failure scan_shift 'chain 7 shifts out after 633 cycles' bash scripts/sca
 python3 tests/cases/checks/feedthrough_extra_stage.py build/tomball_snd/place/place.v build/checks_fail/feedthrough_extra_stage.v
 expect_failure check_feedthrough 'through 3 registers, not two' python3 scripts/check_feedthrough.py build/checks_fail/feedthrough_extra_stage.v
 
+# floorplan targets on a copy of the placed database with one channel-store macro turned
+env PLACED_ODB=build/tomball_snd/place/place.odb TURNED_ODB=build/checks_fail/turned_macro.odb \
+  openroad -no_init -no_splash -exit tests/cases/checks/floorplan_turned_macro.tcl > build/checks_fail/turned_macro.log 2>&1
+expect_failure check_floorplan 'is MY, planned R0' env PLACED_ODB=build/checks_fail/turned_macro.odb \
+  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
 exit $failed

@@ -1,0 +1,75 @@
+Verification
+============
+
+The reference model (``model/``) is the arithmetic's definition in executable form. The top-level testbench (``tb/tomball_snd_tb.sv``) is written from the interface document alone and checks every feedback word bit for bit against words that the model made from the same channel. Each unit also has a bench of its own under ``tests/unit/``. The sign-off tool runs the top-level bench on the RTL and on both netlists, measures coverage and draws mutants. The project's own scripts cover what the tool does not measure.
+
+Reference model
+---------------
+
+``model/cordic.py`` holds the CORDIC arithmetic, ``model/tomball_snd_model.py`` the accumulation, the angles of one user-tone, the codes, the packing and the user order, and ``model/schedule.py`` builds and checks the engine's schedule for every ``USER_TONES`` from 4 to 8. ``make model`` runs their tests:
+
+* CORDIC magnitude and angle against floating point, at random and at the quadrant boundaries.
+* The angles of 4,000 random 4x2 blocks, rebuilt into V by the standard's Givens form, against the orthonormal columns of a floating-point QR, unquantized and quantized.
+* Codes at their boundaries, psi near 90 degrees and psi of a zero magnitude.
+* The P matrix and an exact recovery of 8 H from a noiseless sounding.
+* Every schedule: ports, pipelines, latencies, entry lifetimes and the slot span, and seven broken tables that the checker must reject.
+* The committed test cases against the generator.
+
+``model/make_cases.py`` writes the four cases under ``tests/cases/`` (``workload``, ``mixed``, ``faded``, ``second``): the beats of one sounding, the MAP value and the expected words with their TLAST.
+
+Top-level testbench
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``workload``
+     - four Nc = 2 users back to back at full rate with ``fb_tready`` high, every word bit for bit, and ``FIGURE sounding_cycles`` from the first beat to the last word; it gives the activity for power
+   * - ``resets``
+     - a core reset during ingest and during a stalled drain, short ``rst_n`` pulses with a start pending, an APB reset during a sounding, and a beat or access in the first cycle after each reset
+   * - ``feedthrough``
+     - random single beats and bursts across resets: two cycles of latency and the data hold, every cycle
+   * - ``backpressure``
+     - random ``fb_tready`` and one stall across two soundings, with the FIFO full
+   * - ``malformed``
+     - each abort code followed by a clean sounding, DROPPED, and symbols one and two idle cycles apart
+   * - ``arming``
+     - a start acknowledged in mid-symbol and the first sounding after a core reset
+   * - ``mixed``
+     - Nc = 1 and inactive pairs, and a map with no active pair
+   * - ``faded``
+     - psi at 0 and near 90 degrees, with random idle cycles between beats
+   * - ``apb``
+     - reset values, read-back, unmapped addresses, W1C, START while pending and during a drain, and MAP written while a start is pending
+
+Every input changes on the falling clock edge, because inputs that change on the rising edge race the flops behind clock gates in Verilator. Each run has a watchdog and ends with ``BENCH PASS`` only when every check passed.
+
+Unit benches
+------------
+
+``make unit`` runs the benches of the register file and both CORDIC pipelines (bit-exact against ``model/cordic.py`` on about 310,000 vectors), the engine (2,500 words against the model at every ``USER_TONES``), the ingest and channel store, the feedthrough, the feedback FIFO and the APB registers, in Verilator and, where the code allows, four-state Icarus.
+
+Project scripts
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - checks
+   * - ``scripts/xreset.sh``
+     - four-state Icarus simulation of the whole block: no control output unknown during or after reset
+   * - ``scripts/scan_shift.sh``
+     - a pattern shifted through all 16 chains of a netlist, each with its length and polarity
+   * - ``scripts/check_feedthrough.py``
+     - every feedthrough bit passes exactly two registers in the netlist, and nothing else drives ``ft_out_*``
+   * - ``scripts/check_vt.py``
+     - SLVT at most 32% of the cells
+   * - ``scripts/timing_report.tcl``
+     - the register-file groups and every other group at SS and FF, port-register skew, Vt mix and utilization
+   * - ``scripts/check_floorplan.tcl``, ``flow/checks.tcl``
+     - utilization, keep-outs, pin sides, macro orientation and routing layers; constraints that match nothing, unconstrained endpoints and illegal macros
+
+``scripts/checks_fail.sh`` runs each script but ``flow/checks.tcl`` on an input that must fail it, and fails if one passes or fails for another reason. ``flow/checks.tcl`` was seen to fail once on a copy of the constraints with a name that matches nothing, and that run is not repeated in CI. The sign-off configuration plants one more fault for the reset simulation.
