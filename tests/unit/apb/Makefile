@@ -3,8 +3,9 @@ BENCH := $(ROOT)/tests/unit/apb
 BUILD := $(ROOT)/build/unit_apb
 SEED ?= 1
 DESIGN ?= $(ROOT)/rtl/apb_registers.sv
+GATE := $(ROOT)/rtl/clock_gate.sv $(ROOT)/sim/icg_asap7.sv
 
-SOURCES := $(BENCH)/apb_registers_tb.sv $(DESIGN) $(ROOT)/rtl/sync_cell.sv $(BENCH)/clock_gate.sv
+SOURCES := $(BENCH)/apb_registers_tb.sv $(DESIGN) $(ROOT)/rtl/sync_cell.sv $(GATE)
 
 VERILATOR_FLAGS := --binary --timing -j 2 --quiet -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps --top-module apb_registers_tb
 
@@ -12,8 +13,9 @@ VERILATOR_FLAGS := --binary --timing -j 2 --quiet -Wno-fatal -Wno-lint -Wno-styl
 
 all: lint verilator icarus
 
+# the cell model goes in as a library, because its file is not named after the cell
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-SYMRSVDWORD --top-module apb_registers $(DESIGN) $(ROOT)/rtl/sync_cell.sv $(BENCH)/clock_gate.sv
+	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-SYMRSVDWORD --top-module apb_registers $(DESIGN) $(ROOT)/rtl/sync_cell.sv $(ROOT)/rtl/clock_gate.sv -v $(ROOT)/sim/icg_asap7.sv
 
 # both simulators run the same bench and fail unless it prints PASS
 verilator:

@@ -2,6 +2,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 BENCH := $(ROOT)/tests/unit/datapath
 BUILD := $(ROOT)/build/unit_datapath
 SEED ?= 1
+GATE := $(ROOT)/rtl/clock_gate.sv $(ROOT)/sim/icg_asap7.sv
 
 VERILATOR_FLAGS := --binary --timing -j 2 --quiet
 LINT_FLAGS := --lint-only -Wall -Wno-UNUSEDSIGNAL
@@ -12,33 +13,34 @@ VECTORS := $(BUILD)/vectors/vectoring.hex $(BUILD)/vectors/rotation.hex
 
 all: lint vectoring rotation regfile
 
+# the cell model goes in as a library, because its file is not named after the cell
 lint:
-	verilator $(LINT_FLAGS) --top-module givens_regfile $(ROOT)/rtl/givens_regfile.sv $(BENCH)/clock_gate.sv
-	verilator $(LINT_FLAGS) --top-module cordic_vectoring $(ROOT)/rtl/cordic_vectoring.sv $(BENCH)/clock_gate.sv
-	verilator $(LINT_FLAGS) --top-module cordic_rotation $(ROOT)/rtl/cordic_rotation.sv $(BENCH)/clock_gate.sv
+	verilator $(LINT_FLAGS) --top-module givens_regfile $(ROOT)/rtl/givens_regfile.sv $(ROOT)/rtl/clock_gate.sv -v $(ROOT)/sim/icg_asap7.sv
+	verilator $(LINT_FLAGS) --top-module cordic_vectoring $(ROOT)/rtl/cordic_vectoring.sv $(ROOT)/rtl/clock_gate.sv -v $(ROOT)/sim/icg_asap7.sv
+	verilator $(LINT_FLAGS) --top-module cordic_rotation $(ROOT)/rtl/cordic_rotation.sv $(ROOT)/rtl/clock_gate.sv -v $(ROOT)/sim/icg_asap7.sv
 
 $(VECTORS) &: $(BENCH)/make_vectors.py $(ROOT)/model/cordic.py
 	python3 $(BENCH)/make_vectors.py --out $(BUILD)/vectors --seed $(SEED)
 
 # cordic pipelines, bit-exact against the model
-vectoring: $(VECTORS)
-	verilator $(VERILATOR_FLAGS) --top-module cordic_vectoring_tb -Mdir $(BUILD)/vectoring_obj $(BENCH)/cordic_vectoring_tb.sv $(ROOT)/rtl/cordic_vectoring.sv $(BENCH)/clock_gate.sv
+vectoring: $(VECTORS) $(BENCH)/cordic_bench.svh
+	verilator $(VERILATOR_FLAGS) --top-module cordic_vectoring_tb -I$(BENCH) -Mdir $(BUILD)/vectoring_obj $(BENCH)/cordic_vectoring_tb.sv $(ROOT)/rtl/cordic_vectoring.sv $(GATE)
 	$(BUILD)/vectoring_obj/Vcordic_vectoring_tb +vectors=$(BUILD)/vectors/vectoring.hex +seed=$(SEED)
-	iverilog -g2012 -o $(BUILD)/vectoring.vvp $(BENCH)/cordic_vectoring_tb.sv $(ROOT)/rtl/cordic_vectoring.sv $(BENCH)/clock_gate.sv
+	iverilog -g2012 -I $(BENCH) -o $(BUILD)/vectoring.vvp $(BENCH)/cordic_vectoring_tb.sv $(ROOT)/rtl/cordic_vectoring.sv $(GATE)
 	vvp -n $(BUILD)/vectoring.vvp +vectors=$(BUILD)/vectors/vectoring.hex +seed=$(SEED)
 
-rotation: $(VECTORS)
-	verilator $(VERILATOR_FLAGS) --top-module cordic_rotation_tb -Mdir $(BUILD)/rotation_obj $(BENCH)/cordic_rotation_tb.sv $(ROOT)/rtl/cordic_rotation.sv $(BENCH)/clock_gate.sv
+rotation: $(VECTORS) $(BENCH)/cordic_bench.svh
+	verilator $(VERILATOR_FLAGS) --top-module cordic_rotation_tb -I$(BENCH) -Mdir $(BUILD)/rotation_obj $(BENCH)/cordic_rotation_tb.sv $(ROOT)/rtl/cordic_rotation.sv $(GATE)
 	$(BUILD)/rotation_obj/Vcordic_rotation_tb +vectors=$(BUILD)/vectors/rotation.hex +seed=$(SEED)
-	iverilog -g2012 -o $(BUILD)/rotation.vvp $(BENCH)/cordic_rotation_tb.sv $(ROOT)/rtl/cordic_rotation.sv $(BENCH)/clock_gate.sv
+	iverilog -g2012 -I $(BENCH) -o $(BUILD)/rotation.vvp $(BENCH)/cordic_rotation_tb.sv $(ROOT)/rtl/cordic_rotation.sv $(GATE)
 	vvp -n $(BUILD)/rotation.vvp +vectors=$(BUILD)/vectors/rotation.hex +seed=$(SEED)
 
 # register file against a reference array, at the sizes of four, six and eight slots
 regfile:
 	for entries in 48 32 64; do \
-	  verilator $(VERILATOR_FLAGS) -GENTRIES=$$entries --top-module givens_regfile_tb -Mdir $(BUILD)/regfile_$${entries}_obj $(BENCH)/givens_regfile_tb.sv $(ROOT)/rtl/givens_regfile.sv $(BENCH)/clock_gate.sv || exit 1 ; \
+	  verilator $(VERILATOR_FLAGS) -GENTRIES=$$entries --top-module givens_regfile_tb -Mdir $(BUILD)/regfile_$${entries}_obj $(BENCH)/givens_regfile_tb.sv $(ROOT)/rtl/givens_regfile.sv $(GATE) || exit 1 ; \
 	  $(BUILD)/regfile_$${entries}_obj/Vgivens_regfile_tb +seed=$(SEED) || exit 1 ; \
-	  iverilog -g2012 -P givens_regfile_tb.ENTRIES=$$entries -o $(BUILD)/regfile_$$entries.vvp $(BENCH)/givens_regfile_tb.sv $(ROOT)/rtl/givens_regfile.sv $(BENCH)/clock_gate.sv || exit 1 ; \
+	  iverilog -g2012 -P givens_regfile_tb.ENTRIES=$$entries -o $(BUILD)/regfile_$$entries.vvp $(BENCH)/givens_regfile_tb.sv $(ROOT)/rtl/givens_regfile.sv $(GATE) || exit 1 ; \
 	  vvp -n $(BUILD)/regfile_$$entries.vvp +seed=$(SEED) || exit 1 ; \
 	done
 

@@ -2,6 +2,8 @@
 
 module cordic_vectoring_tb;
 
+  localparam string NAME = "cordic_vectoring";
+  localparam int INPUTS = 2;
   localparam int LATENCY = 22;
 
   logic        clk = 1'b0;
@@ -27,151 +29,14 @@ module cordic_vectoring_tb;
     .out_angle     (out_angle)
   );
 
-  // vectors
-  logic [17:0] vector_x [$];
-  logic [17:0] vector_y [$];
-  logic [17:0] vector_magnitude [$];
-  logic [17:0] vector_angle [$];
+  wire [1:0][17:0] result = {out_magnitude, out_angle};
 
-  task automatic load_vectors(input string path);
-    int file;
-    int fields;
-    logic [19:0] x;
-    logic [19:0] y;
-    logic [19:0] magnitude;
-    logic [19:0] angle;
-
-    file = $fopen(path, "r");
-    if (file == 0) begin
-      $fatal(1, "cannot open %s", path);
-    end
-    while (!$feof(file)) begin
-      fields = $fscanf(file, "%h %h %h %h\n", x, y, magnitude, angle);
-      if (fields == 4) begin
-        vector_x.push_back(x[17:0]);
-        vector_y.push_back(y[17:0]);
-        vector_magnitude.push_back(magnitude[17:0]);
-        vector_angle.push_back(angle[17:0]);
-      end else if (fields > 0) begin
-        $fatal(1, "bad line in %s", path);
-      end
-    end
-    $fclose(file);
+  // vector lines: x, y, expected magnitude, expected angle
+  task automatic drive(input logic [INPUTS-1:0][17:0] stimulus);
+    in_x = stimulus[0];
+    in_y = stimulus[1];
   endtask
 
-  // expected results in issue order
-  int          expected_cycle [$];
-  logic [17:0] expected_magnitude [$];
-  logic [17:0] expected_angle [$];
-
-  int cycle = 0;
-  int checked = 0;
-  int errors = 0;
-
-  always @(posedge clk) begin
-    cycle <= cycle + 1;
-  end
-
-  task automatic check_outputs();
-    logic due;
-
-    due = expected_cycle.size() > 0 && expected_cycle[0] + LATENCY == cycle;
-    if (out_valid !== due) begin
-      errors++;
-      if (errors <= 10) begin
-        $display("cycle %0d: out_valid %b, expected %b", cycle, out_valid, due);
-      end
-    end
-    if (due) begin
-      if (out_magnitude !== expected_magnitude[0] || out_angle !== expected_angle[0]) begin
-        errors++;
-        if (errors <= 10) begin
-          $display("cycle %0d: magnitude %h angle %h, expected %h %h", cycle, out_magnitude, out_angle, expected_magnitude[0], expected_angle[0]);
-        end
-      end
-      void'(expected_cycle.pop_front());
-      void'(expected_magnitude.pop_front());
-      void'(expected_angle.pop_front());
-      checked++;
-    end
-  endtask
-
-  // inputs change at the falling edge, outputs are checked there before the inputs move
-  task automatic idle_cycle();
-    @(negedge clk);
-    check_outputs();
-    in_valid = 1'b0;
-    in_x = 18'($urandom);
-    in_y = 18'($urandom);
-  endtask
-
-  task automatic issue(input int index, input logic expect_result);
-    @(negedge clk);
-    check_outputs();
-    in_valid = 1'b1;
-    in_x = vector_x[index];
-    in_y = vector_y[index];
-    if (expect_result) begin
-      expected_cycle.push_back(cycle);
-      expected_magnitude.push_back(vector_magnitude[index]);
-      expected_angle.push_back(vector_angle[index]);
-    end
-  endtask
-
-  initial begin
-    string path;
-    int seed;
-    int middle;
-
-    if (!$value$plusargs("vectors=%s", path)) begin
-      $fatal(1, "no +vectors= given");
-    end
-    if ($value$plusargs("seed=%d", seed)) begin
-      void'($urandom(seed));
-    end
-    load_vectors(path);
-    if (vector_x.size() == 0) begin
-      $fatal(1, "no vectors in %s", path);
-    end
-
-    repeat (4) idle_cycle();
-    rst_n = 1'b1;
-
-    // first half in random gaps and bursts
-    middle = vector_x.size() / 2;
-    for (int i = 0; i < middle; i++) begin
-      while ($urandom_range(99) < 30) begin
-        idle_cycle();
-      end
-      issue(i, 1'b1);
-    end
-
-    // operations in flight at a reset must never come out
-    repeat (LATENCY + 2) idle_cycle();
-    for (int i = 0; i < 10; i++) begin
-      issue(i, 1'b0);
-    end
-    idle_cycle();
-    rst_n = 1'b0;
-    repeat (2) idle_cycle();
-    rst_n = 1'b1;
-
-    // second half back to back
-    for (int i = middle; i < vector_x.size(); i++) begin
-      issue(i, 1'b1);
-    end
-    repeat (LATENCY + 2) idle_cycle();
-
-    if (expected_cycle.size() != 0) begin
-      errors++;
-      $display("%0d results never came out", expected_cycle.size());
-    end
-    if (errors == 0 && checked == vector_x.size()) begin
-      $display("PASS cordic_vectoring: %0d vectors bit-exact", checked);
-    end else begin
-      $fatal(1, "FAIL cordic_vectoring: %0d errors, %0d of %0d vectors checked", errors, checked, vector_x.size());
-    end
-    $finish;
-  end
+  `include "cordic_bench.svh"
 
 endmodule

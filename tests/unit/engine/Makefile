@@ -5,7 +5,7 @@ SEED ?= 1
 
 RTL := $(addprefix $(ROOT)/rtl/, givens_schedule_pkg.sv clock_gate.sv givens_regfile.sv \
   cordic_vectoring.sv cordic_rotation.sv givens_sequencer.sv angle_quantizer.sv givens_engine.sv)
-SOURCES := $(BENCH)/ICGx1_ASAP7_75t_L.sv $(RTL) $(BENCH)/givens_engine_tb.sv
+SOURCES := $(ROOT)/sim/icg_asap7.sv $(RTL) $(BENCH)/givens_engine_tb.sv
 VECTORS := $(BUILD)/vectors/words.hex
 
 VERILATOR_FLAGS := --binary --timing -j 2 --quiet -Wno-fatal -Wno-lint -Wno-style \
@@ -21,9 +21,10 @@ all: schedule lint $(addprefix engine_, $(USER_TONES_RUNS)) icarus
 schedule:
 	cd $(ROOT)/model && python3 -m pytest -q test_schedule.py
 
+# the cell model goes in as a library, because its file is not named after the cell
 lint:
 	for user_tones in $(USER_TONES_RUNS); do \
-	  verilator $(LINT_FLAGS) -GUSER_TONES=$$user_tones --top-module givens_engine $(BENCH)/ICGx1_ASAP7_75t_L.sv $(RTL) || exit 1; \
+	  verilator $(LINT_FLAGS) -GUSER_TONES=$$user_tones --top-module givens_engine $(RTL) -v $(ROOT)/sim/icg_asap7.sv || exit 1; \
 	done
 
 $(VECTORS): $(BENCH)/make_vectors.py $(ROOT)/model/tomball_snd_model.py $(ROOT)/model/cordic.py

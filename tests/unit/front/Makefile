@@ -2,7 +2,7 @@ ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit_front
 SEED ?= 1
 
-GATE := ICGx1_ASAP7_75t_L.sv $(ROOT)/rtl/clock_gate.sv
+GATE := $(ROOT)/rtl/clock_gate.sv $(ROOT)/sim/icg_asap7.sv
 STORE_MODEL := $(ROOT)/rtl/sram_256x256.sv $(ROOT)/sim/fakeram7_256x256.sv
 FIFO_MODEL := $(ROOT)/rtl/sram_256x64.sv $(ROOT)/sim/fakeram_256x64.sv
 
