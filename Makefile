@@ -51,7 +51,7 @@ define logged
 	@$(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
-.PHONY: synth floorplan scan pdn place cts global_route route final gds signoff own-checks ci ci-flow model unit xreset checks-fail FORCE
+.PHONY: synth floorplan scan pdn place cts global_route route final gds handoff signoff own-checks ci ci-flow model unit xreset checks-fail FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/synth.v
@@ -92,7 +92,7 @@ $(BUILD)/cts/cts.odb: $(BUILD)/place/place.odb $(call sha,flow/cts.tcl flow/port
 	$(call logged,$(OPENROAD) flow/cts.tcl,$(BUILD)/cts/cts.log)
 
 $(BUILD)/route/global_route.odb: $(BUILD)/cts/cts.odb $(call sha,flow/global_route.tcl flow/report.tcl flow/load.tcl \
-		constraints/func.sdc) $(SETTINGS)/route+place+reports.tcl
+		constraints/func.sdc) $(SETTINGS)/route+cts+place+reports.tcl
 	$(call logged,$(OPENROAD) flow/global_route.tcl,$(BUILD)/route/global_route.log)
 
 $(BUILD)/route/route.odb: $(BUILD)/route/global_route.odb $(call sha,flow/route.tcl flow/load.tcl) $(SETTINGS)/route.tcl
@@ -106,10 +106,19 @@ $(BUILD)/final/final.odb: $(BUILD)/route/route.odb $(call sha,flow/finish.tcl fl
 $(BUILD)/final/final.gds: $(BUILD)/final/final.odb $(call sha,flow/gds.sh)
 	$(call logged,bash flow/gds.sh $(BUILD)/final,$(BUILD)/final/gds.log)
 
+# hand-off views: SPEF, a timing view at SS and at FF (a session each), the abstract and the pin order
+handoff: $(BUILD)/final/handoff/$(DESIGN)_FF.lib
+
+$(BUILD)/final/handoff/$(DESIGN)_SS.lib: $(BUILD)/final/final.odb $(call sha,flow/handoff.tcl constraints/func.sdc)
+	$(call logged,env CORNER=SS $(OPENROAD) flow/handoff.tcl,$(BUILD)/final/handoff/handoff_SS.log)
+
+$(BUILD)/final/handoff/$(DESIGN)_FF.lib: $(BUILD)/final/handoff/$(DESIGN)_SS.lib
+	$(call logged,env CORNER=FF $(OPENROAD) flow/handoff.tcl,$(BUILD)/final/handoff/handoff_FF.log)
+
 # sign-off of the whole block, then the project's own scripts on the final views
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 
-signoff: gds
+signoff: gds handoff
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks || status=1; \

@@ -19,7 +19,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */f
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64}]
 
 # boundary
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# the hand-off timing view leaves the drivers out, because the timing model would count the
+# driver into every arc from an input
+if {![info exists ::timing_model_view] || !$::timing_model_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 set_load 10 [get_ports {ft_out_data* ft_out_valid}]
 

@@ -154,6 +154,9 @@ set port_delay_cell BUFx2_ASAP7_75t_L
 # margins in ps: hold at FF covers the extracted wires that placement estimates miss
 set setup_margin 20
 set hold_margin 15
+# hold repair may add buffers up to this share of the instances; the stock 20% ran out on the scan
+# paths between branches of the tree
+set hold_buffer_percent 40
 
 # finish
 set final_dir $build_dir/final

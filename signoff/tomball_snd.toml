@@ -1,5 +1,7 @@
 include = "signoff/tomball_snd.limits.toml"
 design = "design.json"
+# about 110,000 cells after the tree and hold repair
+patience = 4
 
 [files]
 synth = "build/tomball_snd/synth/synth.v"
