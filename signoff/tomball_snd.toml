@@ -42,10 +42,38 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 reason = "both resets are asynchronous pins, each synchronized in its own domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.abort_toggle", "u_registers.armed_level", "u_registers.core_ready", "u_registers.done_toggle", "u_registers.dropped_ack", "u_registers.dropped_toggle", "u_registers.engine_busy_level", "u_registers.reset_flag_ack", "u_registers.reset_flag_shown", "u_registers.start_ack", "u_registers.start_request", "u_registers.store_free_level"]
+reason = "one-bit levels, toggles and handshake bits, each from a register into a two-flop sync_cell of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.map_holding"]
+to = ["u_registers.map_nc", "u_registers.map_user"]
+reason = "the map is held unchanged from START until the handshake ends, and the core captures it when the synchronized request grants the start"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.abort_code_held"]
+to = ["u_registers.error_code"]
+reason = "the abort code is held in the core domain and captured on the APB side after the synchronized abort toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.dropped_held"]
+to = ["u_registers.dropped_register"]
+reason = "the dropped count is held in a mailbox and captured on the APB side after the synchronized toggle"
+
 [[allow]]
 what = "constant_output"
 names = ["apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
 reason = "every register is 16 bits wide or less, so the upper half of the read data is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["fb_tdata[63]"]
+reason = "bit 63 of a feedback word is 0 by its format; the FIFO carries TLAST in that bit and drives the port bit 0"
 
 [[allow]]
 what = "unread_input"
