@@ -36,3 +36,33 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - 25,458 of a 48,251 core (52.8%)
      - ``r02_placement.rst``
+   * - r03
+     - b3e5ca6
+     - clock tree and repair
+     - +51.1
+     - 0
+     - +12.6 (SS and FF)
+     - 
+     - 
+     - 27,091 (56.1%); 106,452 cells
+     - ``r03_clock_tree.rst``
+   * - r03 (port alignment)
+     - ba6a88d
+     - clock tree and repair
+     - +38.5
+     - 0
+     - +11.7 (SS and FF)
+     - 
+     - 
+     - 27,156 (56.3%); 107,354 cells
+     - ``r03_clock_tree.rst``
+   * - r04
+     - b3e5ca6
+     - global route
+     - -6.4
+     - -10.6
+     - +6.1 (SS and FF)
+     - none
+     - 
+     - 27,352 (56.7%); 109,002 cells
+     - ``r04_global_route.rst``

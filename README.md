@@ -4,24 +4,30 @@ Tomball-SND is the uplink sounding separator and steering-angle compressor of a 
 
 ![Placed layout, cells coloured by unit](runs/r02_placement.png)
 
-The design is not signed off. It has been taken through global placement on the designed floorplan; the clock tree, routing and the whole sign-off run are the next work.
+The design is not signed off. It has been taken through global placement, the clock tree and global routing on the designed floorplan, with timing met at SS and FF on placement and global-route estimates; detailed routing, the GDS and the whole sign-off run are in progress, and `signoff/pending` lists what is open.
+
+RTL freeze: commit 8ce0e8e. The outline that 52% utilization of the synthesized scan netlist gives at 1.3 to 1 is a core of 250.992 x 192.240 um and a die of 255.312 x 196.560 um. Later RTL changes need a reason from a report, a review or a failing test, written in the commit.
 
 ## Targets and measured results
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, setup WNS >= 0 | +153 ps after global placement, ideal clocks, placement wire estimates (estimate) | r02, b82c35c |
-| hold at SS and FF | >= 0 | +11.9 ps at SS with ideal clocks; FF not yet timed | r02, b82c35c |
-| register-file read with bypass | one cycle | arrives at 794 ps, +147 ps (read group), +131 ps (bypass group) at SS, placement estimate | r02, b82c35c |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, setup WNS >= 0 | +38.5 ps after the clock tree and repair (SS and FF loaded, placement estimates); +153 ps at placement with ideal clocks | r03 (be4 tree), r02 |
+| hold at SS and FF | >= 0 | +11.7 ps after the clock tree, with 18,918 hold buffers | r03 (second tree, ba6a88d) |
+| register-file read with bypass, SS | one cycle | read +108.2 ps, bypass +120.7 ps, write +327.0 ps after the clock tree | r03 (second tree, ba6a88d) |
+| register-file read with bypass, FF | one cycle | hold: read +15.4 ps, bypass +45.1 ps, write +20.1 ps after the clock tree | r03 (first tree, b3e5ca6) |
+| port registers near the mean clock arrival | 5% of the period (50 ps) | 51.9 ps at SS (`fb_*` outputs), 36.8 ps at FF, after port alignment | r03 (second tree, ba6a88d) |
 | sounding time, four Nc = 2 users back to back | at most 42,000 cycles | 40,156 cycles | bench run `workload`, 86b6677 |
-| feedthrough latency | exactly two cycles | two cycles in every cycle of bench run `feedthrough`; timing check not yet run on a final netlist | bench, 9b3851c |
-| utilization at floorplan | 52% | 52.1% at floorplan, 52.8% after placement | r02, b82c35c |
+| feedthrough latency | exactly two cycles | two cycles in every cycle of bench run `feedthrough`; two registers on every bit in the placed netlist (`scripts/check_feedthrough.py`) | bench 9b3851c, 6984aaa |
+| utilization at floorplan | 52% | 52.1% at floorplan, 52.8% after placement, 56.3% after the clock tree | r02, r03 |
 | outline | about 1.3 to 1 | core 250.992 x 192.240 um, die 255.312 x 196.560 um | r01, b82c35c |
-| cells | about 50,000 (estimate) | 86,742 after synthesis | r01, b82c35c |
-| SLVT share | at most 32% of cells | 0% after placement | r02, b82c35c |
+| cells | about 50,000 (estimate) | 86,742 after synthesis, 107,354 after hold repair | r01, r03 |
+| SLVT share | at most 32% of cells | 0% after the clock tree, 0.1% after global-route repair | r03 |
 | static IR drop | at most 3% per rail | not yet measured | |
+| scan | 16 chains, full scan | 16 chains of 9,596 flops shift in the placed netlist (`scripts/scan_shift.sh`) | 6984aaa |
 | coverage | 90% of lines and branches | 99.65% of lines, 99.47% of branches | sign-off `coverage`, 9b3851c |
 | mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 19 of 20 | sign-off `mutants`, 9b3851c |
+| equivalence, structure, crossings, gate simulation | pass | pass on the global-route database (trial run before routing) | r04 |
 
 Figures before routing rest on placement wire estimates and on the abstract fakeram timing views, and are estimates. `runs/index.rst` lists every run, and `signoff/pending` lists every open sign-off item with its figure.
 
