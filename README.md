@@ -12,7 +12,7 @@ RTL freeze: commit 8ce0e8e. The outline that 52% utilization of the synthesized 
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, setup WNS >= 0 | +38.5 ps after the clock tree and repair (SS and FF loaded, placement estimates); +153 ps at placement with ideal clocks | r03 (be4 tree), r02 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, setup WNS >= 0 | +38.5 ps after the clock tree and repair (SS and FF loaded, placement estimates); +153 ps at placement with ideal clocks | r03 (second tree, ba6a88d); r02, b82c35c |
 | hold at SS and FF | >= 0 | +11.7 ps after the clock tree, with 18,918 hold buffers | r03 (second tree, ba6a88d) |
 | register-file read with bypass, SS | one cycle | read +108.2 ps, bypass +120.7 ps, write +327.0 ps after the clock tree | r03 (second tree, ba6a88d) |
 | register-file read with bypass, FF | one cycle | hold: read +15.4 ps, bypass +45.1 ps, write +20.1 ps after the clock tree | r03 (first tree, b3e5ca6) |
