@@ -266,7 +266,7 @@ The APB port has no wait states: ``apb_pready`` is high whenever the APB domain 
      - 8 DONE
      - W1C
      - 0
-     - the last word of a sounding has entered the feedback FIFO
+     - the last word of a sounding has entered the feedback FIFO, or a sounding whose map has no active pair has been taken in
    * -
      -
      - 9 ERROR
