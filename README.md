@@ -29,7 +29,15 @@ RTL freeze: commit 8ce0e8e. The outline that 52% utilization of the synthesized 
 | mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 19 of 20 | sign-off `mutants`, 9b3851c |
 | equivalence, structure, crossings, gate simulation | pass | pass on the global-route database (trial run before routing) | r04 |
 
-Figures before routing rest on placement wire estimates and on the abstract fakeram timing views, and are estimates. `runs/index.rst` lists every run, and `signoff/pending` lists every open sign-off item with its figure.
+Figures before routing rest on placement or global-route wire estimates and on the abstract fakeram timing views, and are estimates. `runs/index.rst` lists every run, and `signoff/pending` lists every open item with its figure.
+
+## Open
+
+- Detailed routing, the GDS, the hand-off views and the whole sign-off run have not finished yet, so no check of the final layout has been run.
+- The clock tree spreads flop arrivals from 457 to 628 ps at SS. Hold repair needs about 19,000 buffers, and the `fb_*` output registers sit 51.9 ps from the mean arrival against 50 ps.
+- The channel store's SRAM write data misses setup by 6 to 9 ps at global route, because the macros were clocked about 150 ps ahead of the flops. The flow now taps their clock at the mean arrival less 50 ps, which has been run through the clock tree only.
+- Synthesis gives 86,742 cells against the requirements' estimate of about 50,000 (run r01).
+- Four mutants survive the bench (two in the APB registers, one in a clock gate and one on the core reset flag); the bars are met.
 
 ## Building and testing
 
