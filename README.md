@@ -4,7 +4,7 @@ Tomball-SND is the uplink sounding separator and steering-angle compressor of a 
 
 ![Placed layout, cells coloured by unit](runs/r02_placement.png)
 
-The design is not signed off. It has been taken through global placement, the clock tree and global routing on the designed floorplan, with timing met at SS and FF on placement and global-route estimates; detailed routing, the GDS and the whole sign-off run are in progress, and `signoff/pending` lists what is open.
+The design is not signed off. It has been taken through global placement, the clock tree and global routing on the designed floorplan, with timing met at SS and FF after the clock tree on placement estimates and within 9 ps at global route; detailed routing, the GDS and the whole sign-off run are in progress, and `signoff/pending` lists what is open.
 
 RTL freeze: commit 8ce0e8e. The outline that 52% utilization of the synthesized scan netlist gives at 1.3 to 1 is a core of 250.992 x 192.240 um and a die of 255.312 x 196.560 um. Later RTL changes need a reason from a report, a review or a failing test, written in the commit.
 
