@@ -31,3 +31,23 @@ Fixes that followed:
 * Hold repair may now add buffers up to 40% of the instances; with the port registers moved, the stock 20% ran out (RSZ-0060) at 18,882 buffers.
 
 The cause left open is the tree itself: the builder balances about 200 gated branches and the ungated registers coarsely, and a balanced tree would remove most of the hold buffers.
+
+A third tree tried a different SRAM clock tap: each macro took the ungated tree net whose arrival was nearest to the flops' mean arrival less 50 ps, weighed against the wire to it. The taps landed 442 to 481 ps against a target of 444 ps, but the result was worse than the nearest-leaf tap of the second tree, so the change was not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock tap
+     - setup WNS
+     - hold WNS
+     - hold buffers
+   * - input of the nearest ungated leaf (second tree)
+     - +38.5
+     - +11.7
+     - 18,918
+   * - ungated net nearest to the mean less 50 ps (third tree)
+     - -12.3 (channel-store write data)
+     - -5.6
+     - 21,990
+
+The write data of the channel store come from registers whose own clocks vary by branch, so one target taken from the mean suits neither their setup nor their hold. A tap chosen per macro from the arrivals of the registers that feed it is the better next step.
