@@ -146,8 +146,6 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
-# SRAM clocks lead the flops' mean arrival by about the macros' hold time (ps)
-set sram_clock_lead 50
 # port registers within these limits (ps) of the mean clock arrival, early and late
 set port_early_limit 20
 set port_late_limit 40

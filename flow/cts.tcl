@@ -29,28 +29,26 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 set_propagated_clock [all_clocks]
 
-# the constraints again, now with the tree's latencies for the port budgets
-set ::clock_tree_built 1
-read_sdc $sdc_func
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# each SRAM takes its clock from the ungated tree net whose arrival is nearest to the mean arrival
-# less the macros' hold time, so that their inputs need no hold buffers and their write paths lose
-# no more setup than that; a wire of 1 um counts as 1 ps in the choice, since the macro's clock
-# pin is a large load at the end of it
+# each SRAM takes its clock from the input of the leaf buffer nearest to it, one buffer stage
+# ahead of the flops, which covers most of the macros' 50 ps hold time without hold buffers
+# a leaf buffer qualifies when buffers alone lead from it back to the clk port, never a clock gate
 proc ungated_from_clk {inst} {
   set net [[$inst findITerm A] getNet]
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
       return [expr {[$bterm getName] eq "clk"}]
     }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
       return 0
     }
-    if {![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    set master_name [[[$driver getInst] getMaster] getName]
+    if {![regexp {^BUF} $master_name]} {
       return 0
     }
     set net [[[$driver getInst] findITerm A] getNet]
@@ -58,49 +56,58 @@ proc ungated_from_clk {inst} {
   return 0
 }
 
+proc leaf_buffers {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set drives_flops 0
+    foreach sink [[$output getNet] getITerms] {
+      if {[$sink isInputSignal] && [[$sink getMTerm] getName] eq "CLK" && [string match *DF* [[[$sink getInst] getMaster] getName]]} {
+        set drives_flops 1
+        break
+      }
+    }
+    if {$drives_flops && [ungated_from_clk $inst]} {
+      lappend leaves $inst
+    }
+  }
+  return $leaves
+}
+
 proc box_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set taps {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]] || ![ungated_from_clk $inst]} continue
-  set output [get_pins [$inst getName]/Y]
-  lappend taps [list $inst [get_property $output arrival_max_rise]]
+set leaves [leaf_buffers]
+if {![llength $leaves]} {
+  error "the clock tree has no leaf buffer"
 }
-if {![llength $taps]} {
-  error "the clock tree has no ungated buffer"
-}
-# the late arrival at the slow corner, at the flops' clock pins and at the taps alike
-set total 0.0
-set count 0
-foreach pin [all_registers -clock clk -clock_pins] {
-  set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  incr count
-}
-set target [expr {$total / max($count, 1) - $sram_clock_lead}]
 foreach entry $sram_clock_pins {
   lassign $entry pin net_name
   lassign [box_centre [$pin getInst]] x y
   set best ""
-  set best_cost 0
-  foreach tap $taps {
-    lassign $tap inst arrival
-    lassign [box_centre $inst] tap_x tap_y
-    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 1000.0}]
-    set cost [expr {abs($arrival - $target) + $distance}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $tap
-      set best_cost $cost
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign [box_centre $leaf] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
     }
   }
-  lassign $best inst arrival
-  $pin connect [[$inst findITerm Y] getNet]
-  puts [format "%s clocked from %s, %.1f ps against a target of %.1f ps" [[$pin getInst] getName] [$inst getName] $arrival $target]
+  $pin connect [[$best findITerm A] getNet]
+  puts "[[$pin getInst] getName] clocked ahead of [$best getName], [expr {$best_distance / 1000.0}] um away"
 }
-estimate_parasitics -placement
 
+# the constraints again, now with the tree's latencies for the port budgets
+set ::clock_tree_built 1
+read_sdc $sdc_func
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 repair_clock_nets
 detailed_placement -max_displacement $max_displacement
 
