@@ -35,7 +35,7 @@ Figures before routing rest on placement or global-route wire estimates and on t
 
 - Detailed routing, the GDS, the hand-off views and the whole sign-off run have not finished yet, so no check of the final layout has been run.
 - The clock tree spreads flop arrivals from 457 to 628 ps at SS. Hold repair needs about 19,000 buffers, and the `fb_*` output registers sit 51.9 ps from the mean arrival against 50 ps.
-- The channel store's SRAM write data misses setup by 6 to 9 ps at global route, because the macros were clocked about 150 ps ahead of the flops. The flow now taps their clock at the mean arrival less 50 ps, which has been run through the clock tree only.
+- The channel store's SRAM write data misses setup by 6 to 9 ps at global route, because the macros are clocked about 150 ps ahead of the flops. A tap at the mean arrival less 50 ps was tried and was worse (run r03); a tap chosen from the arrivals of each macro's own input registers is the next step.
 - Synthesis gives 86,742 cells against the requirements' estimate of about 50,000 (run r01).
 - Four mutants survive the bench (two in the APB registers, one in a clock gate and one on the core reset flag); the bars are met.
 
