@@ -98,7 +98,7 @@ $(BUILD)/route/global_route.odb: $(BUILD)/cts/cts.odb $(call sha,flow/global_rou
 $(BUILD)/route/route.odb: $(BUILD)/route/global_route.odb $(call sha,flow/route.tcl flow/load.tcl) $(SETTINGS)/route.tcl
 	$(call logged,$(OPENROAD) flow/route.tcl,$(BUILD)/route/route.log)
 
-$(BUILD)/final/final.odb: $(BUILD)/route/route.odb $(call sha,flow/finish.tcl flow/report.tcl flow/load.tcl \
+$(BUILD)/final/final.odb: $(BUILD)/route/route.odb $(call sha,flow/finish.tcl flow/report.tcl flow/load.tcl flow/layout_image.py \
 		constraints/func.sdc) $(SETTINGS)/finish+reports.tcl
 	$(call logged,$(OPENROAD) flow/finish.tcl,$(BUILD)/final/finish.log)
 

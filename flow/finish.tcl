@@ -17,3 +17,7 @@ read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage $final_dir "final, [join $finish_corners], functional mode, placement parasitics"
+
+# layout picture
+exec -ignorestderr $::env(PYTHON_EXE) $root/flow/layout_image.py $final_dir/final.def $final_dir/final.png \
+  $tech_lef {*}[cell_lefs]
