@@ -11,12 +11,13 @@ write_verilog $final_dir/final.v
 write_verilog -include_pwr_gnd $final_dir/final_pg.v
 write_def $final_dir/final.def
 
-# router's checker afresh, and timing with the router's wires
-tee -file $final_dir/drc_summary.txt { check_placement -verbose }
+# placement legality, and timing with parasitics extracted from the routed wires
+tee -file $final_dir/placement_check.txt { check_placement -verbose }
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_stage $final_dir "final, [join $finish_corners], functional mode, placement parasitics"
+report_stage $final_dir "final, [join $finish_corners], functional mode, extracted parasitics"
 
 # layout picture
 exec -ignorestderr $::env(PYTHON_EXE) $root/flow/layout_image.py $final_dir/final.def $final_dir/final.png \
