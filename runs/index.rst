@@ -66,3 +66,13 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - 27,352 (56.7%); 109,002 cells
      - ``r04_global_route.rst``
+   * - r05
+     - b3e5ca6 (flow), 108bd03 (record)
+     - detailed route, stopped in the fourth iteration
+     - 
+     - 
+     - 
+     - none
+     - 1,721 after three iterations
+     - 
+     - ``r05_detailed_route.rst``

@@ -4,7 +4,7 @@ Tomball-SND is the uplink sounding separator and steering-angle compressor of a 
 
 ![Placed layout, cells coloured by unit](runs/r02_placement.png)
 
-The design is not signed off. It has been taken through global placement, the clock tree and global routing on the designed floorplan, with timing met at SS and FF after the clock tree on placement estimates and within 9 ps at global route; detailed routing, the GDS and the whole sign-off run are in progress, and `signoff/pending` lists what is open.
+The design is not signed off. It has been taken through global placement, the clock tree and global routing on the designed floorplan, with timing met at SS and FF after the clock tree on placement estimates and within 9 ps at global route. The first detailed route was stopped by its wall-clock limit after three iterations with 1,721 violations left (run r05), so there is no routed database, GDS or whole sign-off run yet; `signoff/pending` lists what is open.
 
 RTL freeze: commit 8ce0e8e. The outline that 52% utilization of the synthesized scan netlist gives at 1.3 to 1 is a core of 250.992 x 192.240 um and a die of 255.312 x 196.560 um. Later RTL changes need a reason from a report, a review or a failing test, written in the commit.
 
@@ -33,7 +33,7 @@ Figures before routing rest on placement or global-route wire estimates and on t
 
 ## Open
 
-- Detailed routing, the GDS, the hand-off views and the whole sign-off run have not finished yet, so no check of the final layout has been run.
+- Detailed routing took 44 to 60 minutes an iteration and 35 GB, and was stopped after three iterations with 1,721 violations (run r05). The GDS, the hand-off views and the whole sign-off run have not been made, so no check of the final layout has been run.
 - The clock tree spreads flop arrivals from 457 to 628 ps at SS. Hold repair needs about 19,000 buffers, and the `fb_*` output registers sit 51.9 ps from the mean arrival against 50 ps.
 - The channel store's SRAM write data misses setup by 6 to 9 ps at global route, because the macros are clocked about 150 ps ahead of the flops. A tap at the mean arrival less 50 ps was tried and was worse (run r03); a tap chosen from the arrivals of each macro's own input registers is the next step.
 - Synthesis gives 86,742 cells against the requirements' estimate of about 50,000 (run r01).
