@@ -87,7 +87,7 @@ ci-flow: place
 	$(call logged,$(OPENROAD) scripts/check_floorplan.tcl,$(BUILD)/ci/check_floorplan.log)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/place/place.odb --out $(BUILD)/early
 
-$(BUILD)/cts/cts.odb: $(BUILD)/place/place.odb $(call sha,flow/cts.tcl flow/port_clocks.tcl flow/report.tcl flow/load.tcl \
+$(BUILD)/cts/cts.odb: $(BUILD)/place/place.odb $(call sha,flow/cts.tcl flow/port_clocks.tcl flow/scan_stitch.tcl flow/report.tcl flow/load.tcl \
 		constraints/func.sdc) $(SETTINGS)/cts+place+reports.tcl
 	$(call logged,$(OPENROAD) flow/cts.tcl,$(BUILD)/cts/cts.log)
 
@@ -126,7 +126,7 @@ signoff: gds handoff
 
 own-checks:
 	bash scripts/xreset.sh
-	bash scripts/scan_shift.sh $(BUILD)/final/final.v
+	bash scripts/scan_shift.sh $(BUILD)/final/final.v $(BUILD)/cts/scan_chains.tsv
 	python3 scripts/check_feedthrough.py $(BUILD)/final/final.v
 	python3 scripts/check_vt.py $(BUILD)/final/final.v
 	DB=$(BUILD)/final/final.odb SPEF_DIR=$(SIGNOFF_OUT)/parasitics OUT=$(BUILD)/final/timing \

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] port_clocks.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 read_checkpoint $place_dir/place.odb $cts_corners
 read_sdc $sdc_func
@@ -115,6 +116,11 @@ detailed_placement -max_displacement $max_displacement
 # register is chosen on the final tree
 align_port_registers $port_early_limit $port_late_limit $port_rounds $port_delay_cell
 detailed_placement -max_displacement $max_displacement
+
+# scan chains in runs of one leaf clock each, ahead of hold repair
+file copy -force $place_dir/scan_chains.tsv $cts_dir/scan_chains.tsv
+restitch_by_clock $cts_dir/scan_chains.tsv
+
 read_sdc $sdc_func
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
