@@ -76,3 +76,13 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 1,721 after three iterations
      - 
      - ``r05_detailed_route.rst``
+   * - r03 (chains by leaf clock)
+     - 03e54ce
+     - clock tree and repair
+     - -3.3
+     - -3.3
+     - +11.8 (SS and FF)
+     - 
+     - 
+     - 26,844 (55.6%); 102,961 cells
+     - ``r03_clock_tree.rst``

@@ -51,3 +51,32 @@ A third tree tried a different SRAM clock tap: each macro took the ungated tree 
      - 21,990
 
 The write data of the channel store come from registers whose own clocks vary by branch, so one target taken from the mean suits neither their setup nor their hold. A tap chosen per macro from the arrivals of the registers that feed it is the better next step.
+
+A fourth tree (commit 03e54ce) restitched the scan chains after the tree: each chain keeps its flops, now in runs that share a leaf clock net, the runs ordered from west to east (1,580 runs over 16 chains). On the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - hold endpoints before repair
+     - hold buffers
+     - cells
+     - setup WNS
+     - hold WNS
+     - port registers from the mean, SS / FF
+   * - second (port alignment)
+     - 6,376
+     - 18,918
+     - 107,354
+     - +38.5
+     - +11.7
+     - 51.9 / 36.8
+   * - fourth (port alignment, chains by leaf clock)
+     - 3,157
+     - 14,447
+     - 102,961
+     - -3.3 (one channel-store write-data pin)
+     - +11.8
+     - 48.9 / 36.8
+
+The shift simulation passes on the restitched netlist (16 chains, 9,596 flops). The one setup miss is again on an SRAM write-data pin of the channel store, and is left to repair at global route.

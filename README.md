@@ -12,19 +12,19 @@ RTL freeze: commit 8ce0e8e. The outline that 52% utilization of the synthesized 
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, setup WNS >= 0 | +38.5 ps after the clock tree and repair (SS and FF loaded, placement estimates); +153 ps at placement with ideal clocks | r03 (second tree, ba6a88d); r02, b82c35c |
-| hold at SS and FF | >= 0 | +11.7 ps after the clock tree, with 18,918 hold buffers | r03 (second tree, ba6a88d) |
-| register-file read with bypass, SS | one cycle | read +108.2 ps, bypass +120.7 ps, write +327.0 ps after the clock tree | r03 (second tree, ba6a88d) |
-| register-file read with bypass, FF | one cycle | hold: read +15.4 ps, bypass +45.1 ps, write +20.1 ps after the clock tree | r03 (first tree, b3e5ca6) |
-| port registers near the mean clock arrival | 5% of the period (50 ps) | 51.9 ps at SS (`fb_*` outputs), 36.8 ps at FF, after port alignment | r03 (second tree, ba6a88d) |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, setup WNS >= 0 | -3.3 ps on one SRAM write-data pin after the current clock tree (SS and FF loaded, placement estimates); +38.5 ps with the second tree; -6.4 ps at global route of the first tree; +153 ps at placement with ideal clocks | r03 (fourth tree, 03e54ce; second tree, ba6a88d); r04; r02, b82c35c |
+| hold at SS and FF | >= 0 | +11.8 ps after the current clock tree, with 14,447 hold buffers | r03 (fourth tree, 03e54ce) |
+| register-file read with bypass, SS | one cycle | setup: read +88.7 ps, bypass +120.7 ps, write +326.7 ps after the current clock tree | r03 (fourth tree, 03e54ce) |
+| register-file read with bypass, FF | one cycle | hold: read +16.5 ps, bypass +45.2 ps, write +20.1 ps after the current clock tree | r03 (fourth tree, 03e54ce) |
+| port registers near the mean clock arrival | 5% of the period (50 ps) | 48.9 ps at SS (`fb_*` outputs), 36.8 ps at FF | r03 (fourth tree, 03e54ce) |
 | sounding time, four Nc = 2 users back to back | at most 42,000 cycles | 40,156 cycles | bench run `workload`, 86b6677 |
 | feedthrough latency | exactly two cycles | two cycles in every cycle of bench run `feedthrough`; two registers on every bit in the placed netlist (`scripts/check_feedthrough.py`) | bench 9b3851c, 6984aaa |
-| utilization at floorplan | 52% | 52.1% at floorplan, 52.8% after placement, 56.3% after the clock tree | r02, r03 |
+| utilization at floorplan | 52% | 52.1% at floorplan, 52.8% after placement, 55.6% after the clock tree | r02, r03 |
 | outline | about 1.3 to 1 | core 250.992 x 192.240 um, die 255.312 x 196.560 um | r01, b82c35c |
-| cells | about 50,000 (estimate) | 86,742 after synthesis, 107,354 after hold repair | r01, r03 |
+| cells | about 50,000 (estimate) | 86,742 after synthesis, 102,961 after hold repair | r01, r03 |
 | SLVT share | at most 32% of cells | 0% after the clock tree, 0.1% after global-route repair | r03 |
 | static IR drop | at most 3% per rail | not yet measured | |
-| scan | 16 chains, full scan | 16 chains of 9,596 flops shift in the placed netlist (`scripts/scan_shift.sh`) | 6984aaa |
+| scan | 16 chains, full scan | 16 chains of 9,596 flops shift in the placed netlist and in the restitched clock-tree netlist (`scripts/scan_shift.sh`) | 6984aaa, 03e54ce |
 | coverage | 90% of lines and branches | 99.65% of lines, 99.47% of branches | sign-off `coverage`, 9b3851c |
 | mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 19 of 20 | sign-off `mutants`, 9b3851c |
 | equivalence, structure, crossings, gate simulation | pass | pass on the global-route database (trial run before routing) | r04 |
@@ -34,8 +34,8 @@ Figures before routing rest on placement or global-route wire estimates and on t
 ## Open
 
 - Detailed routing took 44 to 60 minutes an iteration and 35 GB, and was stopped after three iterations with 1,721 violations (run r05). The GDS, the hand-off views and the whole sign-off run have not been made, so no check of the final layout has been run.
-- The clock tree spreads flop arrivals from 457 to 628 ps at SS. Hold repair needs about 19,000 buffers, and the `fb_*` output registers sit 51.9 ps from the mean arrival against 50 ps.
-- The channel store's SRAM write data misses setup by 6 to 9 ps at global route, because the macros are clocked about 150 ps ahead of the flops. A tap at the mean arrival less 50 ps was tried and was worse (run r03); a tap chosen from the arrivals of each macro's own input registers is the next step.
+- The clock tree spreads flop arrivals from 457 to 628 ps at SS. With the chains restitched by leaf clock, hold repair still needs about 14,000 buffers.
+- The channel store's SRAM write data misses setup by 3 to 9 ps after the tree or at global route, because the macros are clocked about 150 ps ahead of the flops. A tap at the mean arrival less 50 ps was tried and was worse (run r03); a tap chosen from the arrivals of each macro's own input registers is the next step.
 - Synthesis gives 86,742 cells against the requirements' estimate of about 50,000 (run r01).
 - Four mutants survive the bench (two in the APB registers, one in a clock gate and one on the core reset flag); the bars are met.
 
