@@ -34,7 +34,7 @@ Figures before routing rest on placement or global-route wire estimates and on t
 ## Open
 
 - Detailed routing took 44 to 60 minutes an iteration and 35 GB, and was stopped after three iterations with 1,721 violations (run r05). The GDS, the hand-off views and the whole sign-off run have not been made, so no check of the final layout has been run.
-- The clock tree spreads flop arrivals from 457 to 628 ps at SS. With the chains restitched by leaf clock, hold repair still needs about 14,000 buffers.
+- The first clock tree spread flop arrivals from 457 to 628 ps at SS, and the builder balances the gated branches against the free registers only coarsely. With the chains restitched by leaf clock, hold repair still needs about 14,000 buffers.
 - The channel store's SRAM write data misses setup by 3 to 9 ps after the tree or at global route, because the macros are clocked about 150 ps ahead of the flops. A tap at the mean arrival less 50 ps was tried and was worse (run r03); a tap chosen from the arrivals of each macro's own input registers is the next step.
 - Synthesis gives 86,742 cells against the requirements' estimate of about 50,000 (run r01).
 - Four mutants survive the bench (two in the APB registers, one in a clock gate and one on the core reset flag); the bars are met.
