@@ -133,3 +133,5 @@ Clock tree
 ----------
 
 ``clk`` reaches about 9,600 flops, most of them behind about 200 clock gates: one for each register-file entry, each CORDIC stage, the channel store's registers, the second feedthrough stage, the quantizer's fields and the FIFO's registers. The tree is built from LVT buffers (BUFx4, BUFx8 and a BUFx12f root) on M5, whose resistance is well below the platform's default estimate. The SRAM clock pins are taken off the tree while it is built, and each macro is then clocked from the input of the nearest leaf buffer that leads back to ``clk`` through buffers alone. The macros are therefore clocked one buffer stage ahead of the flops, which covers most of their 50 ps hold time without hold buffers on the 2,100 SRAM inputs. The constraints are read again after the tree is built, so the port budgets count from the tree's mean arrival.
+
+Two steps follow the tree, ahead of timing repair. The registers behind each interface are brought within 20 ps early and 40 ps late of the mean arrival, by a delay buffer on the clock of an early register and a move up one tree level for a late one, because the budgets count from that mean and the port registers must stay within 50 ps of it. The scan chains are then restitched: each chain keeps its flops, now in runs that share one leaf clock net, so that chain neighbours see almost no skew and their shift paths need few hold buffers.
