@@ -86,3 +86,13 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - 26,844 (55.6%); 102,961 cells
      - ``r03_clock_tree.rst``
+   * - r06
+     - 03e54ce
+     - global route
+     - -48.0
+     - -236.8
+     - +1.1 (SS and FF)
+     - none
+     - 
+     - 27,080 (56.1%); 104,938 cells
+     - ``r06_global_route_fourth_tree.rst``

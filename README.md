@@ -12,7 +12,7 @@ RTL freeze: commit 8ce0e8e. The outline that 52% utilization of the synthesized 
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, setup WNS >= 0 | -3.3 ps on one SRAM write-data pin after the current clock tree (SS and FF loaded, placement estimates); +38.5 ps with the second tree; -6.4 ps at global route of the first tree; +153 ps at placement with ideal clocks | r03 (fourth tree, 03e54ce; second tree, ba6a88d); r04; r02, b82c35c |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, setup WNS >= 0 | -48.0 ps on 13 SRAM write-data pins at global route of the current tree, every other group met (register-file read +69.5 ps); -3.3 ps after the tree; +153 ps at placement with ideal clocks | r06, r03 (fourth tree), 03e54ce; r02, b82c35c |
 | hold at SS and FF | >= 0 | +11.8 ps after the current clock tree, with 14,447 hold buffers | r03 (fourth tree, 03e54ce) |
 | register-file read with bypass, SS | one cycle | setup: read +88.7 ps, bypass +120.7 ps, write +326.7 ps after the current clock tree | r03 (fourth tree, 03e54ce) |
 | register-file read with bypass, FF | one cycle | hold: read +16.5 ps, bypass +45.2 ps, write +20.1 ps after the current clock tree | r03 (fourth tree, 03e54ce) |
@@ -35,7 +35,7 @@ Figures before routing rest on placement or global-route wire estimates and on t
 
 - Detailed routing took 44 to 60 minutes an iteration and 35 GB, and was stopped after three iterations with 1,721 violations (run r05). The GDS, the hand-off views and the whole sign-off run have not been made, so no check of the final layout has been run.
 - The first clock tree spread flop arrivals from 457 to 628 ps at SS, and the builder balances the gated branches against the free registers only coarsely. With the chains restitched by leaf clock, hold repair still needs about 14,000 buffers.
-- The channel store's SRAM write data misses setup by 3 to 9 ps after the tree or at global route, because the macros are clocked about 150 ps ahead of the flops. A tap at the mean arrival less 50 ps was tried and was worse (run r03); a tap chosen from the arrivals of each macro's own input registers is the next step.
+- The channel store's SRAM write data misses setup: -3.3 ps after the current tree and -48 ps at its global route (run r06), because the 16-bit accumulator add and the macro's setup share one cycle while the macro is clocked ahead of the registers. Three other SRAM clock taps were tried and were worse (runs r03, r06). The fix is an RTL change after freeze: register the sums, and write three cycles after the read.
 - Synthesis gives 86,742 cells against the requirements' estimate of about 50,000 (run r01).
 - Four mutants survive the bench (two in the APB registers, one in a clock gate and one on the core reset flag); the bars are met.
 
