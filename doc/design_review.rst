@@ -33,7 +33,7 @@ First review
    * - R4
      - medium
      - Kept beats are one cycle apart across a symbol boundary, so a write one cycle after its read meets the next read on the single-port SRAM.
-     - Each kept beat starts its own read, and its write follows two cycles later.
+     - Each kept beat starts its own read, and its write follows two cycles later (three since the sums are registered ahead of the write, see S1).
      - Bench run ``workload`` (symbols back to back); front unit bench on tones 0 and 249 of every symbol.
    * - R5
      - medium
@@ -85,9 +85,9 @@ Second review
      - covered by
    * - S1
      - high
-     - Beat 999 followed by beat 0 after exactly one idle cycle puts the write of tone 249 and the read of tone 0 in one cycle.
+     - Beat 999 followed by beat 0 after exactly one idle cycle puts the write of tone 249 and the read of tone 0 in one cycle. Since the sums are registered ahead of the write (the write-data setup miss of run r06), the meeting happens after exactly two idle cycles.
      - The read goes first and the write follows one cycle later with its data held. The next kept beat is at least four cycles away.
-     - Bench run ``malformed`` (gaps of one and two idle cycles); front unit bench.
+     - Bench run ``malformed`` (gaps of one and two idle cycles); front unit bench (gaps of 0, 1 and 2 idle cycles, a held write counted for every gap of 2).
    * - S2
      - high
      - With ``fb_tready`` low across two soundings, the second sounding overflows the 1024-word FIFO.

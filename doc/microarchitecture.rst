@@ -52,7 +52,7 @@ Core units
 
 ``channel_store``
    ``clk``, ``rst_n``, ``test_enable``, ``kept_valid``, ``kept_tone[7:0]``, ``kept_symbol[2:0]``, ``kept_data[95:0]``, ``accumulate_idle``, ``load_read``, ``load_pair[1:0]``, ``load_tone[7:0]``, ``load_data[255:0]``.
-   Four ``sram_256x256``, one per stream pair, addressed by the kept-tone index. A kept beat reads all four macros in the cycle of its ``kept_valid`` and writes the accumulated words exactly two cycles later, or three when its write would meet the next beat's read (the read goes first). A load reads macro ``load_pair`` at ``load_tone`` in the cycle of ``load_read``, and ``load_data`` holds the word from two cycles after ``load_read`` until the next load. ``accumulate_idle`` is high when no accumulation read or write is outstanding. Loads and accumulation never overlap, because the engine loads only while the store is full.
+   Four ``sram_256x256``, one per stream pair, addressed by the kept-tone index. A kept beat reads all four macros in the cycle of its ``kept_valid`` and writes the accumulated words, registered after the add, exactly three cycles later, or four when its write would meet the next beat's read (the read goes first). A load reads macro ``load_pair`` at ``load_tone`` in the cycle of ``load_read``, and ``load_data`` holds the word from two cycles after ``load_read`` until the next load. ``accumulate_idle`` is high when no accumulation read or write is outstanding. Loads and accumulation never overlap, because the engine loads only while the store is full.
 
 ``givens_engine``
    ``clk``, ``rst_n``, ``test_enable``, ``store_full``, ``pair_user[7:0]``, ``pair_nc[7:0]``, ``load_read``, ``load_pair[1:0]``, ``load_tone[7:0]``, ``load_data[255:0]``, ``store_released`` (pulse), ``credit_available``, ``credit_take`` (pulse), ``word_valid`` (pulse), ``word_data[63:0]``, ``word_last``, ``sounding_done`` (pulse), ``engine_busy``.

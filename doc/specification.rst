@@ -68,7 +68,7 @@ with rows indexed by stream and columns by LTF symbol. For a kept beat of symbol
 
 A store word holds one tone of one pair. Element (r, c) lies in bits ``32*(4c+r) +: 32``, with I in the low 16 bits and Q in the high 16 bits, so column 0 fills bits 127:0.
 
-A kept beat reads all four macros in its cycle and writes the sums two cycles later. When a write falls in the cycle of the next kept beat's read, which happens when beat 0 follows beat 999 after exactly one idle cycle, the read goes first and the write follows one cycle later with its data held. The next kept beat is at least four cycles later, so a write is never delayed twice.
+A kept beat reads all four macros in its cycle, adds its terms two cycles later, and writes the registered sums three cycles after the read. The sums are registered so that the 16-bit add and the macro's write-data setup do not share one cycle. When a write falls in the cycle of the next kept beat's read, which happens when beat 0 follows beat 999 after exactly two idle cycles, the read goes first and the write follows one cycle later with its data held. The next kept beat is at least four cycles later, so a write is never delayed twice.
 
 Steering-angle arithmetic
 -------------------------

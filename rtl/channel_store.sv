@@ -25,6 +25,9 @@ module channel_store (
   logic [7:0]   update_negative;
   logic [95:0]  update_sample;
   logic [255:0] stored_word [4];
+  logic [255:0] sum_word [4];
+  logic         write_valid;
+  logic [7:0]   write_tone;
   logic [255:0] write_word [4];
   logic [255:0] read_word [4];
   logic         load_pending;
@@ -32,26 +35,30 @@ module channel_store (
 
   logic fetch_clk;
   logic update_clk;
+  logic write_clk;
   logic load_clk;
 
   logic       read_accumulate;
   logic       write_accumulate;
   logic [7:0] fetch_negative;
 
-  // a kept beat reads in its own cycle and its write waits for any read in the same cycle
+  // a kept beat reads in its own cycle and writes three cycles later; the write waits for any read
+  // in the same cycle
   assign read_accumulate = kept_valid & (kept_symbol != 3'd0);
-  assign write_accumulate = update_valid & !kept_valid;
-  assign accumulate_idle = !(kept_valid | fetch_valid | update_valid);
+  assign write_accumulate = write_valid & !kept_valid;
+  assign accumulate_idle = !(kept_valid | fetch_valid | update_valid | write_valid);
 
   // valids
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_valid <= 1'b0;
       update_valid <= 1'b0;
+      write_valid <= 1'b0;
       load_pending <= 1'b0;
     end else begin
       fetch_valid <= kept_valid;
-      update_valid <= fetch_valid | (update_valid & !write_accumulate);
+      update_valid <= fetch_valid;
+      write_valid <= update_valid | (write_valid & kept_valid);
       load_pending <= load_read;
     end
   end
@@ -75,8 +82,7 @@ module channel_store (
     assign fetch_negative[stream] = P4_NEGATIVE[4 * (stream % 4) + int'(fetch_symbol[1:0])] ^ ((stream >= 4) & fetch_symbol[2]);
   end
 
-  // update stage, held for one cycle while a read takes the macros. A held update never meets a new
-  // fetch, because the beat after two kept beats one or two cycles apart is at least four cycles later.
+  // update stage, the cycle of the add
   clock_gate u_update_gate (
     .clk         (clk),
     .enable      (fetch_valid),
@@ -114,9 +120,25 @@ module channel_store (
 
           assign term = {{4{update_sample[SAMPLE + 11]}}, update_sample[SAMPLE +: 12]} ^ {16{negative}};
           assign sum = {stored_word[pair][FIELD +: 16], 1'b1} + {term, negative};
-          assign write_word[pair][FIELD +: 16] = sum[16:1];
+          assign sum_word[pair][FIELD +: 16] = sum[16:1];
         end
       end
+    end
+  end
+
+  // write stage, held for one cycle while a read takes the macros. A held write never meets a new
+  // sum, because the kept beat after two kept beats two idle cycles apart is at least four cycles later.
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (update_valid),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_tone <= update_tone;
+    for (int pair = 0; pair < 4; pair++) begin
+      write_word[pair] <= sum_word[pair];
     end
   end
 
@@ -128,7 +150,7 @@ module channel_store (
 
     assign read_load = load_read & (load_pair == 2'(pair));
     assign enable = read_accumulate | write_accumulate | read_load;
-    assign address = write_accumulate ? update_tone : (kept_valid ? kept_tone : load_tone);
+    assign address = write_accumulate ? write_tone : (kept_valid ? kept_tone : load_tone);
 
     sram_256x256 u_sram (
       .clk   (clk),

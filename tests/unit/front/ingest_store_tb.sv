@@ -99,7 +99,7 @@ module ingest_store_tb;
   int          kept_checked = 0;
 
   always @(negedge clk) begin
-    if (u_store.update_valid & kept_valid) begin
+    if (u_store.write_valid & kept_valid) begin
       held_writes++;
     end
 
@@ -330,7 +330,7 @@ module ingest_store_tb;
     waited = 0;
     idle(1);
     while (!store_full) begin
-      if (u_store.update_valid || u_store.fetch_valid) begin
+      if (u_store.write_valid || u_store.update_valid || u_store.fetch_valid) begin
         waited = 0;
       end
       if (armed) begin
@@ -343,7 +343,7 @@ module ingest_store_tb;
         return;
       end
     end
-    if (!accumulate_idle || u_store.update_valid || u_store.fetch_valid || store_free || armed) begin
+    if (!accumulate_idle || u_store.write_valid || u_store.update_valid || u_store.fetch_valid || store_free || armed) begin
       fail("store_full before the last write");
     end
     for (int index = 0; index < 1000; index++) begin
@@ -511,7 +511,7 @@ module ingest_store_tb;
       fail($sformatf("dropped count %0d after 66,000 beats", dropped_count));
     end
 
-    if ((boundary_gap_seen[0] == 0) || (boundary_gap_seen[1] == 0) || (boundary_gap_seen[2] == 0) || (held_writes < boundary_gap_seen[1])) begin
+    if ((boundary_gap_seen[0] == 0) || (boundary_gap_seen[1] == 0) || (boundary_gap_seen[2] == 0) || (held_writes < boundary_gap_seen[2])) begin
       fail($sformatf("coverage: boundary gaps %0d/%0d/%0d, held writes %0d", boundary_gap_seen[0], boundary_gap_seen[1], boundary_gap_seen[2], held_writes));
     end
     if (errors == 0) begin
