@@ -42,7 +42,8 @@
       "+test=arming",
       "+test=mixed",
       "+test=faded",
-      "+test=apb"
+      "+test=apb",
+      "+test=dropped"
     ]
   },
   "spec": "doc/specification.rst",

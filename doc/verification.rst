@@ -43,6 +43,8 @@ Top-level testbench
      - psi at 0 and near 90 degrees, with random idle cycles between beats
    * - ``apb``
      - reset values, read-back, unmapped addresses, W1C, START while pending and during a drain, and MAP written while a start is pending
+   * - ``dropped``
+     - 66,000 beats outside a sounding: DROPPED read while it counts, exact at 17,000 and 50,000 beats, held at 65,535, and 0 after a core reset
 
 Every input changes on the falling clock edge, because inputs that change on the rising edge race the flops behind clock gates in Verilator. Each run has a watchdog and ends with ``BENCH PASS`` only when every check passed.
 

@@ -729,7 +729,9 @@ module tomball_snd_tb;
     core_reset(1);
     repeat (1500) @(posedge clk);
     apb_write(ADDR_MAP, 32'h0000_5a3c);
-    apb_reset_then_access(3, 1'b0, 32'h0, data);
+
+    // the read drives write data through the end of the reset, which MAP must not take
+    apb_reset_then_access(3, 1'b0, 32'h0000_c3a5, data);
     if (data != 32'h0) fail($sformatf("MAP reads %h in the first cycle after the APB reset", data));
     expect_register(ADDR_MAP, 32'hffff_ffff, 32'h0, "MAP after the APB reset");
     repeat (500) @(posedge clk);
@@ -1038,6 +1040,49 @@ module tomball_snd_tb;
     expect_dropped(1000, "DROPPED after both soundings");
   endtask
 
+  // DROPPED through its upper bits to saturation, read back while it counts
+  task automatic test_dropped();
+    int stops [3] = '{17, 50, 66};
+    logic [31:0] data;
+    logic [31:0] previous;
+    bit streaming;
+    int symbol;
+    watchdog_cycles = 80000;
+    power_up();
+    ft_mode = FT_RANDOM;
+    symbol = 0;
+    previous = 0;
+
+    // 17,000, 50,000 and 66,000 beats, none of them in a sounding
+    foreach (stops[i]) begin
+      streaming = 1'b1;
+      fork
+        begin
+          while (symbol < stops[i]) begin
+            send_symbol(SECOND, symbol % SYMBOLS, 3'(symbol % SYMBOLS));
+            symbol++;
+          end
+          streaming = 1'b0;
+        end
+        while (streaming) begin
+          apb_read(ADDR_DROPPED, data);
+          if (data < previous) fail($sformatf("DROPPED fell from %0d to %0d while beats were dropped", previous, data));
+          if (data > beats_since_reset) fail($sformatf("DROPPED reads %0d after %0d beats", data, beats_since_reset));
+          previous = data;
+        end
+      join
+      settle();
+      expect_dropped(beats_since_reset, $sformatf("DROPPED after %0d dropped symbols", symbol));
+    end
+    expect_status(STATUS_ALL, IDLE_STATUS, "STATUS after the dropped symbols");
+
+    core_reset(4);
+    wait_core_ready();
+    settle();
+    expect_dropped(0, "DROPPED after a core reset from saturation");
+    expect_status(STATUS_ALL, IDLE_STATUS | CORE_RESET, "STATUS after a core reset from saturation");
+  endtask
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
@@ -1061,6 +1106,7 @@ module tomball_snd_tb;
       "mixed": test_mixed();
       "faded": test_faded();
       "apb": test_apb();
+      "dropped": test_dropped();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     repeat (300) @(posedge clk);
