@@ -90,7 +90,7 @@ The 84 um band holds 583 M4 pin positions at 0.144 um, so all 513 feedthrough pi
 Routing layers
 --------------
 
-Signals use M2 to M7 and clock nets M4 to M7. M8 and M9 carry only the power grid. The fakeram macros obstruct M1 to M4, so wires cross them on M5 to M7.
+Signals use M2 to M7 and clock nets M4 to M7. M8 and M9 carry only the power grid. The fakeram macros obstruct M1 to M4, so wires cross them on M5 to M7. Global routing holds back half of the M2 capacity, 40% of M3 and a quarter of M4 to M7, so that the detailed router finds room for pin access on the lower layers.
 
 Power grid
 ----------
@@ -108,11 +108,11 @@ Power grid
      - rails along the rows
    * - M5
      - 0.120
-     - 5.4
+     - 10.8
      - straps, every second pair left out over the register file
    * - M6
      - 0.288
-     - 5.4
+     - 10.8
      - straps, every second pair left out over the register file
    * - M7
      - 0.544
@@ -127,7 +127,7 @@ Power grid
      - 2.16
      - straps across the macro's M4 supply pins
 
-The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 a pitch of 0.114 um, because the default arrays break the spacing rules of V6 and V8. The drop limit is 3% on each rail, with 5 mW for each 256x256 macro and 2 mW for each 256x64 macro.
+Each M5 strap joins the M2 rails beneath it through a stack of vias that blocks M3 and M4 tracks, so the M5 and M6 pitch is 10.8 um, one stack for each rail every 10.8 um. The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 a pitch of 0.114 um, because the default arrays break the spacing rules of V6 and V8. The drop limit is 3% on each rail, with 5 mW for each 256x256 macro and 2 mW for each 256x64 macro.
 
 Clock tree
 ----------

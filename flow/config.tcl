@@ -106,9 +106,9 @@ set sync_first_stage *first_stage*
 # pdn
 set rail_width 0.018
 set m5_width 0.12
-set m5_pitch 5.4
+set m5_pitch 10.8
 set m6_width 0.288
-set m6_pitch 5.4
+set m6_pitch 10.8
 set m7_width 0.544
 set m7_pitch 10.8
 set m8_width 1.6
@@ -129,7 +129,8 @@ set supply_top_layers {M8 M9}
 set route_dir $build_dir/route
 set route_corners {SS FF}
 set min_clock_layer M4
-set layer_adjustment 0.25
+# capacity held back per layer in global routing: more on M2 and M3, which carry the pin access
+set layer_adjustment {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set droute_iterations 64
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 

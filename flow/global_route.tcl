@@ -11,7 +11,9 @@ file mkdir $route_dir
 
 # signals on M2 to M7, clocks from M4 up; M8 and M9 carry only the grid
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $layer_adjustment
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 global_route -congestion_iterations 100 -congestion_report_file $route_dir/congestion.rpt -verbose
 

@@ -5,7 +5,7 @@ read_guides $route_dir/global_route.guide
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
 # detailed route on the layers that global routing used
-detailed_route -output_drc $route_dir/route_drc.rpt -output_maze $route_dir/maze.log \
+detailed_route -output_drc $route_dir/route_drc.rpt \
   -droute_end_iter $droute_iterations -verbose 1
 
 # fill every row that the cells leave free
