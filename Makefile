@@ -87,7 +87,7 @@ ci-flow: place
 	$(call logged,$(OPENROAD) scripts/check_floorplan.tcl,$(BUILD)/ci/check_floorplan.log)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/place/place.odb --out $(BUILD)/early
 
-$(BUILD)/cts/cts.odb: $(BUILD)/place/place.odb $(call sha,flow/cts.tcl flow/port_clocks.tcl flow/scan_stitch.tcl flow/report.tcl flow/load.tcl \
+$(BUILD)/cts/cts.odb: $(BUILD)/place/place.odb $(call sha,flow/cts.tcl flow/clock_balance.tcl flow/port_clocks.tcl flow/scan_stitch.tcl flow/report.tcl flow/load.tcl \
 		constraints/func.sdc) $(SETTINGS)/cts+place+reports.tcl
 	$(call logged,$(OPENROAD) flow/cts.tcl,$(BUILD)/cts/cts.log)
 

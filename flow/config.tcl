@@ -147,10 +147,22 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
+# leaf nets within these limits (ps, SS) of the registers' mean arrival; a delay buffer adds about a step
+set leaf_early_limit 15
+set leaf_late_limit 30
+set leaf_delay_step 30
+set leaf_rounds 6
+set leaf_delay_cell BUFx4_ASAP7_75t_L
+# SRAM clocks lead the registers' mean arrival by this much (ps, SS); wire to the tap counts this
+# much a micron
+set sram_clock_lead 80
+set sram_clock_wire_weight 0.5
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_buffer_delay 20
 # port registers within these limits (ps) of the mean clock arrival, early and late
 set port_early_limit 20
 set port_late_limit 40
-set port_rounds 4
+set port_rounds 8
 set port_delay_cell BUFx2_ASAP7_75t_L
 # margins in ps: hold at FF covers the extracted wires that placement estimates miss
 set setup_margin 20

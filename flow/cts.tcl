@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] port_clocks.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 read_checkpoint $place_dir/place.odb $cts_corners
 read_sdc $sdc_func
@@ -30,22 +31,21 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 set_propagated_clock [all_clocks]
 
-# each SRAM takes its clock from the input of the leaf buffer nearest to it, one buffer stage
-# ahead of the flops, which covers most of the macros' 50 ps hold time without hold buffers
-# a leaf buffer qualifies when buffers alone lead from it back to the clk port, never a clock gate
+# leaves to the registers' mean arrival, ahead of the SRAM taps
+balance_clock_leaves clk SS $leaf_early_limit $leaf_late_limit $leaf_delay_step $leaf_rounds $leaf_delay_cell
+
+# Each SRAM takes its clock from the ungated tree net whose arrival is nearest to the registers'
+# mean less the lead, weighed against the wire to it. The macros hold their inputs for 50 ps, and
+# a lead of about that much at FF spares the hold buffers on the 2,100 SRAM inputs; their write
+# data and addresses come from registers, so the setup side has room for it.
 proc ungated_from_clk {inst} {
   set net [[$inst findITerm A] getNet]
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
       return [expr {[$bterm getName] eq "clk"}]
     }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
       return 0
     }
     set master_name [[[$driver getInst] getMaster] getName]
@@ -57,50 +57,69 @@ proc ungated_from_clk {inst} {
   return 0
 }
 
-proc leaf_buffers {} {
-  set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
-    set output [$inst findITerm Y]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    set drives_flops 0
-    foreach sink [[$output getNet] getITerms] {
-      if {[$sink isInputSignal] && [[$sink getMTerm] getName] eq "CLK" && [string match *DF* [[[$sink getInst] getMaster] getName]]} {
-        set drives_flops 1
-        break
-      }
-    }
-    if {$drives_flops && [ungated_from_clk $inst]} {
-      lappend leaves $inst
-    }
-  }
-  return $leaves
-}
-
-proc box_centre {inst} {
-  set box [$inst getBBox]
+proc box_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set leaves [leaf_buffers]
-if {![llength $leaves]} {
-  error "the clock tree has no leaf buffer"
+# ungated tree nets: {net arrival at its driver (ps, SS) {x y of the driver and of each buffer it feeds}}
+proc ungated_tree_nets {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![ungated_from_clk $inst]} continue
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/Y] vertices] 0] rise 1]
+    if {![dict exists $arrivals clk SS]} continue
+    set points [list [box_centre [$inst getBBox]]]
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal] && [regexp {^BUF} [[[$sink getInst] getMaster] getName]]} {
+        lappend points [box_centre [[$sink getInst] getBBox]]
+      }
+    }
+    lappend found [list $net [sta::time_sta_ui [dict get $arrivals clk SS]] $points]
+  }
+  return $found
 }
+
+estimate_parasitics -placement
+set sram_goal [expr {[mean_clock_arrival clk SS] - $sram_clock_lead - $sram_clock_buffer_delay}]
+set sram_buffers 0
+set tree_nets [ungated_tree_nets]
+if {![llength $tree_nets]} {
+  error "the clock tree has no ungated net"
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach entry $sram_clock_pins {
   lassign $entry pin net_name
-  lassign [box_centre [$pin getInst]] x y
+  lassign [box_centre [$pin getBBox]] x y
   set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign [box_centre $leaf] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+  foreach candidate $tree_nets {
+    lassign $candidate net arrival points
+    set distance ""
+    foreach point $points {
+      lassign $point point_x point_y
+      set here [expr {double(abs($point_x - $x) + abs($point_y - $y)) / $dbu}]
+      set distance [expr {$distance eq "" ? $here : min($distance, $here)}]
+    }
+    set score [expr {abs($arrival - $sram_goal) + $sram_clock_wire_weight * $distance}]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $net $arrival $distance]
     }
   }
-  $pin connect [[$best findITerm A] getNet]
-  puts "[[$pin getInst] getName] clocked ahead of [$best getName], [expr {$best_distance / 1000.0}] um away"
+  lassign $best score net arrival distance
+
+  # a buffer of its own beside the clock pin keeps the macro's load off the tree net
+  set name sram_clock_buffer_[incr sram_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] $name]
+  set buffer_net [odb::dbNet_create $block ${name}_net]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  $pin connect $buffer_net
+  $buffer setLocation [expr {$x - round(($macro_halo + 1.0) * $dbu)}] $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s clocked from %s, %.1f ps for %.1f ps, %.1f um away" [[$pin getInst] getName] [$net getName] $arrival $sram_goal $distance]
 }
 
 # the constraints again, now with the tree's latencies for the port budgets

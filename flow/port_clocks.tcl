@@ -42,12 +42,14 @@ proc align_port_registers {early_limit late_limit rounds delay_cell} {
     estimate_parasitics -placement
     set mean [mean_clock_arrival clk SS]
     set early [dict create]
+    set shortfall [dict create]
     set late {}
     foreach pin [port_register_clock_pins] {
       set arrival [clock_arrival $pin]
       if {$arrival < $mean - $early_limit} {
         set net [get_full_name [get_nets -of_objects $pin]]
         dict lappend early $net [get_full_name $pin]
+        dict lappend shortfall $net [expr {$mean - $early_limit - $arrival}]
       } elseif {$arrival > $mean + $late_limit} {
         lappend late $pin
       }
@@ -55,22 +57,54 @@ proc align_port_registers {early_limit late_limit rounds delay_cell} {
     puts [format "round %d: mean %.1f ps, %d early clock nets, %d late registers" $round $mean [dict size $early] [llength $late]]
     if {![dict size $early] && ![llength $late]} break
 
+    # a buffer adds about 20 ps at SS, so a register far off gets a few at once
     dict for {net pins} $early {
-      set name port_clock_delay_[incr inserted]
-      insert_buffer -buffer_cell $delay_cell -net $net -load_pins $pins -buffer_name $name -net_name ${name}_net
+      set stages [expr {max(1, int([tcl::mathfunc::min {*}[dict get $shortfall $net]] / 20.0))}]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set name port_clock_delay_[incr inserted]
+        insert_buffer -buffer_cell $delay_cell -net $net -load_pins $pins -buffer_name $name -net_name ${name}_net
+        set net [get_full_name [get_nets -of_objects [get_pins [lindex $pins 0]]]]
+      }
     }
 
+    # a register moves to the input of its leaf buffer only where a buffer drives that net too;
+    # behind a clock gate, the gate's own clock moves up a level instead
+    set moved 0
+    set gates_moved [dict create]
     foreach pin $late {
       set iterm [sta::sta_to_db_pin $pin]
       set driver [[$iterm getNet] getFirstOutput]
       if {$driver eq "NULL"} continue
-      set driver_master [[[$driver getInst] getMaster] getName]
-      if {![regexp {^BUF} $driver_master]} continue
-      set parent [[[$driver getInst] findITerm A] getNet]
-      $iterm disconnect
-      $iterm connect $parent
+      set gate ""
+      if {[regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        set parent [[[$driver getInst] findITerm A] getNet]
+        set parent_driver [$parent getFirstOutput]
+        if {$parent_driver eq "NULL"} continue
+        set parent_master [[[$parent_driver getInst] getMaster] getName]
+        if {[regexp {^BUF} $parent_master]} {
+          $iterm disconnect
+          $iterm connect $parent
+          incr raised
+          incr moved
+          continue
+        }
+        if {[regexp {^ICG} $parent_master]} {
+          set gate [$parent_driver getInst]
+        }
+      } elseif {[regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+      if {$gate eq "" || [dict exists $gates_moved [$gate getName]]} continue
+      dict set gates_moved [$gate getName] 1
+      set gate_clock [$gate findITerm CLK]
+      set feeder [[$gate_clock getNet] getFirstOutput]
+      if {$feeder eq "NULL" || ![regexp {^BUF} [[[$feeder getInst] getMaster] getName]]} continue
+      $gate_clock disconnect
+      $gate_clock connect [[[$feeder getInst] findITerm A] getNet]
       incr raised
+      incr moved
     }
+    if {![dict size $early] && !$moved} break
   }
   puts "port registers: $inserted clock delay buffers, $raised registers moved up one tree level"
   estimate_parasitics -placement
