@@ -1,6 +1,8 @@
 DESIGN := tomball_snd
 BUILD := build/$(DESIGN)
 THREADS ?= 8
+# detailed routing on all but three cores; it repeats exactly only at a fixed count
+ROUTE_THREADS ?= 12
 
 TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -51,7 +53,7 @@ define logged
 	@$(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
-.PHONY: synth floorplan scan pdn place cts global_route route final gds handoff signoff own-checks ci ci-flow model unit xreset checks-fail FORCE
+.PHONY: synth floorplan scan pdn place cts global_route route eco final gds handoff signoff own-checks ci ci-flow model unit xreset checks-fail FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/synth.v
@@ -62,6 +64,7 @@ place: $(BUILD)/place/place.odb
 cts: $(BUILD)/cts/cts.odb
 global_route: $(BUILD)/route/global_route.odb
 route: $(BUILD)/route/route.odb
+eco: $(BUILD)/eco/route.odb
 final: $(BUILD)/final/final.odb
 gds: $(BUILD)/final/final.gds
 
@@ -96,9 +99,14 @@ $(BUILD)/route/global_route.odb: $(BUILD)/cts/cts.odb $(call sha,flow/global_rou
 	$(call logged,$(OPENROAD) flow/global_route.tcl,$(BUILD)/route/global_route.log)
 
 $(BUILD)/route/route.odb: $(BUILD)/route/global_route.odb $(call sha,flow/route.tcl flow/load.tcl) $(SETTINGS)/route.tcl
-	$(call logged,$(OPENROAD) flow/route.tcl,$(BUILD)/route/route.log)
+	$(call logged,env THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl,$(BUILD)/route/route.log)
 
-$(BUILD)/final/final.odb: $(BUILD)/route/route.odb $(call sha,flow/finish.tcl flow/report.tcl flow/load.tcl flow/layout_image.py \
+# repair on the routed database with extracted wires, and the changed nets routed again
+$(BUILD)/eco/route.odb: $(BUILD)/route/route.odb $(call sha,flow/eco.tcl flow/report.tcl flow/load.tcl constraints/func.sdc) \
+		$(SETTINGS)/eco+route+cts+place+reports.tcl
+	$(call logged,env THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl,$(BUILD)/eco/eco.log)
+
+$(BUILD)/final/final.odb: $(BUILD)/eco/route.odb $(call sha,flow/finish.tcl flow/report.tcl flow/load.tcl flow/layout_image.py \
 		constraints/func.sdc) $(SETTINGS)/finish+reports.tcl
 	$(call logged,$(OPENROAD) flow/finish.tcl,$(BUILD)/final/finish.log)
 

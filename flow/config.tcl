@@ -171,6 +171,11 @@ set hold_margin 15
 # paths between branches of the tree
 set hold_buffer_percent 40
 
+# eco
+set eco_dir $build_dir/eco
+set eco_setup_margin 10
+set eco_hold_margin 10
+
 # finish
 set final_dir $build_dir/final
 set finish_corners {SS}

@@ -21,7 +21,9 @@ global_route -congestion_iterations 100 -congestion_report_file $route_dir/conge
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Hold waits for the extracted wires of the eco stage. Repaired here, every buffer reroutes its
+# nets incrementally on one thread: 1,246 buffers took 75 minutes.
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt
