@@ -96,3 +96,23 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - 27,080 (56.1%); 104,938 cells
      - ``r06_global_route_fourth_tree.rst``
+   * - r07
+     - 1fadf97 (stock tree), e7ff155 (balanced tree)
+     - clock tree and repair
+     - +71.8
+     - 0
+     - +3.8 (SS and FF)
+     - 
+     - 
+     - 27,113 (55.2%); 102,666 cells; 11,539 hold buffers (19,552 with the stock tree)
+     - ``r07_balanced_tree.rst``
+   * - r08
+     - e74a0a0
+     - global route, setup repair only
+     - +57.3
+     - 0
+     - -88.4 (FF, repaired in the eco stage)
+     - none (23.5% usage)
+     - 
+     - 27,196 (55.4%); 102,972 cells
+     - ``r08_route.rst``

@@ -39,7 +39,7 @@ expect_failure xreset "XRESET FAIL" bash "$copy/scripts/xreset.sh"
 
 # scan shift on a copy whose chain 7 bypasses one flop
 python3 tests/cases/checks/scan_broken_link.py build/tomball_snd/place/place.v build/tomball_snd/place/scan_chains.tsv build/checks_fail/scan_broken.v
-expect_failure scan_shift 'chain 7 shifts out after 633 cycles' bash scripts/scan_shift.sh build/checks_fail/scan_broken.v
+expect_failure scan_shift 'chain 7 ([0-9]* flops): [0-9]* of [0-9]* bits wrong' bash scripts/scan_shift.sh build/checks_fail/scan_broken.v
 
 # feedthrough latency on a copy with a third register on one bit
 python3 tests/cases/checks/feedthrough_extra_stage.py build/tomball_snd/place/place.v build/checks_fail/feedthrough_extra_stage.v
