@@ -48,6 +48,21 @@ Top-level testbench
 
 Every input changes on the falling clock edge, because inputs that change on the rising edge race the flops behind clock gates in Verilator. Each run has a watchdog and ends with ``BENCH PASS`` only when every check passed.
 
+Mutant survivors
+----------------
+
+The sign-off draw of 30 mutants over all modules and 20 in control logic leaves two survivors (commit bf63fef, 29 of 30 and 19 of 20 caught). As far as a reading of the RTL shows, neither changes a port or register value that the specification defines, so no test of the specification can catch them; no proof of that was run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - effect
+   * - clock of register-file entry 42's clock gate inverted
+     - The entry stores on the falling edge the value it would store on the next rising edge. Every input of the entry comes from rising-edge registers, and a read of the entry in the half cycle between goes through the same-cycle bypass, which returns the same word. Only a half-cycle timing path differs, which timing sign-off judges.
+   * - ``vector_go`` stuck at 1 on read ports 0 and 1 of the sequencer
+     - The two ports change address in idle cycles instead of holding it. They feed only the vectoring CORDIC, whose input register loads only when ``vector_go`` was set, so it loads the same words. Only the power saved by holding the address is lost.
+
 Unit benches
 ------------
 

@@ -4,40 +4,40 @@ Tomball-SND is the uplink sounding separator and steering-angle compressor of a 
 
 ![Placed layout, cells coloured by unit](runs/r02_placement.png)
 
-The design is not signed off. It has been taken through global placement, the clock tree and global routing on the designed floorplan, with timing met at SS and FF after the clock tree on placement estimates and within 9 ps at global route. The first detailed route was stopped by its wall-clock limit after three iterations with 1,721 violations left (run r05), so there is no routed database, GDS or whole sign-off run yet; `signoff/pending` lists what is open.
+The design is not signed off. This session's flow (runs r07 and r08) takes the registered-sum netlist through placement, a balanced clock tree and global routing with no overflow; `signoff/pending` lists what is open, each item with its figure.
 
-RTL freeze: commit 8ce0e8e. The outline that 52% utilization of the synthesized scan netlist gives at 1.3 to 1 is a core of 250.992 x 192.240 um and a die of 255.312 x 196.560 um. Later RTL changes need a reason from a report, a review or a failing test, written in the commit.
+RTL freeze: commit 8ce0e8e. One change followed it, with its reason in the commit: the channel store registers its sums ahead of the SRAM write (7094277), because the write data missed setup by 48 ps at global route (run r06). The outline that 52% utilization of the synthesized scan netlist gives at 1.3 to 1 is now a core of 252.720 x 194.400 um and a die of 257.040 x 198.720 um (250.992 x 192.240 um and 255.312 x 196.560 um before that change). Later RTL changes need a reason from a report, a review or a failing test, written in the commit.
 
 ## Targets and measured results
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, setup WNS >= 0 | -48.0 ps on 13 SRAM write-data pins at global route of the current tree, every other group met (register-file read +69.5 ps); -3.3 ps after the tree; +153 ps at placement with ideal clocks | r06, r03 (fourth tree), 03e54ce; r02, b82c35c |
-| hold at SS and FF | >= 0 | +11.8 ps after the current clock tree, with 14,447 hold buffers | r03 (fourth tree, 03e54ce) |
-| register-file read with bypass, SS | one cycle | setup: read +88.7 ps, bypass +120.7 ps, write +326.7 ps after the current clock tree | r03 (fourth tree, 03e54ce) |
-| register-file read with bypass, FF | one cycle | hold: read +16.5 ps, bypass +45.2 ps, write +20.1 ps after the current clock tree | r03 (fourth tree, 03e54ce) |
-| port registers near the mean clock arrival | 5% of the period (50 ps) | 48.9 ps at SS (`fb_*` outputs), 36.8 ps at FF | r03 (fourth tree, 03e54ce) |
-| sounding time, four Nc = 2 users back to back | at most 42,000 cycles | 40,156 cycles | bench run `workload`, 86b6677 |
-| feedthrough latency | exactly two cycles | two cycles in every cycle of bench run `feedthrough`; two registers on every bit in the placed netlist (`scripts/check_feedthrough.py`) | bench 9b3851c, 6984aaa |
-| utilization at floorplan | 52% | 52.1% at floorplan, 52.8% after placement, 55.6% after the clock tree | r02, r03 |
-| outline | about 1.3 to 1 | core 250.992 x 192.240 um, die 255.312 x 196.560 um | r01, b82c35c |
-| cells | about 50,000 (estimate) | 86,742 after synthesis, 102,961 after hold repair | r01, r03 |
-| SLVT share | at most 32% of cells | 0% after the clock tree, 0.1% after global-route repair | r03 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, setup WNS >= 0 | +57.3 ps at global route (register-file read +82.3 ps, bypass +65.7 ps); +71.8 ps after the clock tree; +156.1 ps at placement with ideal clocks | r08, e74a0a0; r07, e7ff155 |
+| hold at SS and FF | >= 0 | +3.8 ps after the clock tree with 11,539 hold buffers; -88.4 ps at global route (FF, `ft_in_*` port registers), left to the eco stage on extracted wires | r07, r08 |
+| register-file read with bypass, SS | one cycle | setup at global route: read +82.3 ps, bypass +65.7 ps, write +203.2 ps | r08, e74a0a0 |
+| register-file read with bypass, FF | one cycle | not yet measured on this netlist | |
+| port registers near the mean clock arrival | 5% of the period (50 ps) | 51.1 ps at SS after the clock tree (63 `fb_tdata` registers behind one clock gate) | r07, e7ff155 |
+| sounding time, four Nc = 2 users back to back | at most 42,000 cycles | 40,156 cycles | bench run `workload`, bf63fef |
+| feedthrough latency | exactly two cycles | two cycles in every cycle of bench run `feedthrough`; two registers on every bit of the placed netlist (`scripts/check_feedthrough.py`, earlier netlist) | bench bf63fef; 6984aaa |
+| utilization at floorplan | 52% | 52.7% after placement, 55.2% after the clock tree, 55.4% at global route | r07, r08 |
+| outline | about 1.3 to 1 | core 252.720 x 194.400 um, die 257.040 x 198.720 um | r07, 1fadf97 |
+| cells | about 50,000 (estimate) | 88,817 after synthesis, 89,430 after placement, 102,972 at global route | r07, r08 |
+| SLVT share | at most 32% of cells | 0% at global route | r08 |
 | static IR drop | at most 3% per rail | not yet measured | |
-| scan | 16 chains, full scan | 16 chains of 9,596 flops shift in the placed netlist and in the restitched clock-tree netlist (`scripts/scan_shift.sh`) | 6984aaa, 03e54ce |
-| coverage | 90% of lines and branches | 99.65% of lines, 99.47% of branches | sign-off `coverage`, 9b3851c |
-| mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 19 of 20 | sign-off `mutants`, 9b3851c |
-| equivalence, structure, crossings, gate simulation | pass | pass on the global-route database (trial run before routing) | r04 |
+| scan | 16 chains, full scan | 16 chains of 9,596 flops shift in the placed and restitched netlists of the earlier RTL (`scripts/scan_shift.sh`) | 6984aaa, 03e54ce |
+| coverage | 90% of lines and branches | 99.65% of lines, 99.47% of branches (sign-off `coverage`) | 7094277 |
+| mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants`, bf63fef |
+| equivalence, structure, crossings, gate simulation | pass | passed on the global-route database of the earlier RTL (trial run before routing) | r04 |
 
 Figures before routing rest on placement or global-route wire estimates and on the abstract fakeram timing views, and are estimates. `runs/index.rst` lists every run, and `signoff/pending` lists every open item with its figure.
 
 ## Open
 
-- Detailed routing took 44 to 60 minutes an iteration and 35 GB, and was stopped after three iterations with 1,721 violations (run r05). The GDS, the hand-off views and the whole sign-off run have not been made, so no check of the final layout has been run.
-- The first clock tree spread flop arrivals from 457 to 628 ps at SS, and the builder balances the gated branches against the free registers only coarsely. With the chains restitched by leaf clock, hold repair still needs about 14,000 buffers.
-- The channel store's SRAM write data misses setup: -3.3 ps after the current tree and -48 ps at its global route (run r06), because the 16-bit accumulator add and the macro's setup share one cycle while the macro is clocked ahead of the registers. Three other SRAM clock taps were tried and were worse (runs r03, r06). The fix is an RTL change after freeze: register the sums, and write three cycles after the read.
-- Synthesis gives 86,742 cells against the requirements' estimate of about 50,000 (run r01).
-- Four mutants survive the bench (two in the APB registers, one in a clock gate and one on the core reset flag); the bars are met.
+- No routed database, GDS, hand-off views or whole sign-off run of this netlist has landed yet (see `signoff/pending`).
+- Hold at global route misses by up to 88 ps at FF on the feedthrough's input registers; the eco stage repairs hold on the routed, extracted database.
+- 63 FIFO output registers sit 51 ps after the mean clock arrival, against sign-off's 50 ps.
+- Synthesis gives 88,817 cells against the requirements' estimate of about 50,000 (run r01, run r07).
+- Two mutants survive the bench: an inverted clock into one register-file entry's clock gate, and a read address that changes in idle cycles. As far as a reading of the RTL shows, neither changes a port or register value that the specification defines; both are listed, with that reasoning, in `doc/verification.rst`.
 
 ## Building and testing
 
@@ -47,7 +47,7 @@ The test command, which CI runs:
 
 It runs the reference model's tests, the four-state reset simulation, the project's own checks on inputs that must fail them, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through global placement with its floorplan and constraint checks and `signoff run --early` on the placed database.
 
-    make synth floorplan scan pdn place cts route final gds   # the flow, stage by stage
+    make synth floorplan scan pdn place cts global_route route eco final gds   # the flow, stage by stage
     make signoff                                              # everything, then the whole sign-off run
     make unit                                                 # the unit benches of each part
     make model                                                # the reference model's tests
