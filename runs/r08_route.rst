@@ -1,0 +1,24 @@
+r08: global and detailed routing of the balanced tree
+======================================================
+
+Global routing of the r07 tree at commit e74a0a0, on M2 to M7 with half of M2, 40% of M3 and a quarter of M4 to M7 held back, then setup repair with global-route parasitics.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              642393        268564           41.81%             0 /  0 /  0
+   M3             1000235        335582           33.55%             0 /  0 /  0
+   M4              996216        260714           26.17%             0 /  0 /  0
+   M5             1102323        159897           14.51%             0 /  0 /  0
+   M6              888438        228349           25.70%             0 /  0 /  0
+   M7              842084         34528            4.10%             0 /  0 /  0
+   Total          5471689       1287634           23.53%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 913549 um
+
+   clk                    57.3          0.0        0  u_engine.u_sequencer.write_addr[1] -> u_engine.u_regfile.entry_data[664]
+   regfile_bypass         65.7          0.0        0
+   regfile_read           82.3          0.0        0
+   regfile_write         203.2          0.0        0
+   hold: worst -88.4 ps, total -21243.9 ps
+
+Hold repair at this stage was tried first, with the flow as it stood at commit e7ff155: it found 1,748 endpoints (worst -88.1 ps on ``u_feedthrough.stage1_data[170]``, an input port register) and inserted 1,246 buffers, but every buffer rerouted its nets incrementally on one thread, and the step took 75 minutes. That run was stopped before its database was written. Hold is now repaired in the eco stage, on the routed database with extracted wires.
