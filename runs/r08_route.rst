@@ -22,3 +22,14 @@ Global routing of the r07 tree at commit e74a0a0, on M2 to M7 with half of M2, 4
    hold: worst -88.4 ps, total -21243.9 ps
 
 Hold repair at this stage was tried first, with the flow as it stood at commit e7ff155: it found 1,748 endpoints (worst -88.1 ps on ``u_feedthrough.stage1_data[170]``, an input port register) and inserted 1,246 buffers, but every buffer rerouted its nets incrementally on one thread, and the step took 75 minutes. That run was stopped before its database was written. Hold is now repaired in the eco stage, on the routed database with extracted wires.
+
+The logic checks of sign-off were run on the global-route database, linked in place of the final one (``signoff run --only size,structure,crossings,equiv,gatesim``):
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 51 s
+   PASS  structure    7 of 7 items passed, 57 s
+   PASS  equiv        6 of 6 items passed, 111 s
+   PASS  crossings    7 of 7 items passed, 120 s
+   PASS  gatesim      20 of 20 items passed, 681 s
+   figures: synth_cells=88809

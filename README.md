@@ -27,7 +27,7 @@ RTL freeze: commit 8ce0e8e. One change followed it, with its reason in the commi
 | scan | 16 chains, full scan | 16 chains of 9,596 flops shift in the placed and restitched netlists of the earlier RTL (`scripts/scan_shift.sh`) | 6984aaa, 03e54ce |
 | coverage | 90% of lines and branches | 99.65% of lines, 99.47% of branches (sign-off `coverage`) | 7094277 |
 | mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants`, bf63fef |
-| equivalence, structure, crossings, gate simulation | pass | passed on the global-route database of the earlier RTL (trial run before routing) | r04 |
+| equivalence, structure, crossings, gate simulation | pass | pass on the global-route database (sign-off run with it in place of the final database; gate simulation 20 of 20 runs) | r08, e74a0a0 |
 
 Figures before routing rest on placement or global-route wire estimates and on the abstract fakeram timing views, and are estimates. `runs/index.rst` lists every run, and `signoff/pending` lists every open item with its figure.
 
