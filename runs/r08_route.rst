@@ -33,3 +33,20 @@ The logic checks of sign-off were run on the global-route database, linked in pl
    PASS  crossings    7 of 7 items passed, 120 s
    PASS  gatesim      20 of 20 items passed, 681 s
    figures: synth_cells=88809
+
+Detailed routing of that database (``flow/route.tcl`` at commit e74a0a0, 12 threads) finished with no violation in seven iterations and 2 h 15 min, peak 37.6 GB:
+
+.. code-block:: text
+
+   iteration      violations   elapsed
+   0                  16,276   37:40
+   1                   1,662   52:16
+   2                     906   27:12
+   3                      15   14:17
+   4                       1    1:59
+   5                       1    0:08
+   6 (stubborn)            0    1:10
+   [INFO DRT-0267] cpu time = 24:33:01, elapsed time = 02:14:48, memory = 32657.56 (MB), peak = 37570.82 (MB)
+   [INFO DPL-0001] Placed 137339 filler instances.
+
+Against the first detailed route (r05: 21,224, 2,668 and 1,721 violations after 44 to 60 minutes an iteration on 8 threads), the sparser M5 and M6 straps, the capacity held back on M2 and M3, 8,000 fewer hold buffers and four more threads cut the first iteration's violations by a quarter and let the route converge. The violations of iteration 0 lay mostly on M2 (end-of-line keep-out and rechecks at pin access), as before.
