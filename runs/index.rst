@@ -116,3 +116,13 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - 27,196 (55.4%); 102,972 cells
      - ``r08_route.rst``
+   * - r08 (detailed route)
+     - e74a0a0
+     - detailed route, 12 threads
+     - 
+     - 
+     - 
+     - 
+     - none after seven iterations (16,276 after the first)
+     - 727,442 um of wire, 948,142 vias; 137,339 fillers
+     - ``r08_route.rst``

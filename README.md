@@ -4,7 +4,7 @@ Tomball-SND is the uplink sounding separator and steering-angle compressor of a 
 
 ![Placed layout, cells coloured by unit](runs/r02_placement.png)
 
-The design is not signed off. This session's flow (runs r07 and r08) takes the registered-sum netlist through placement, a balanced clock tree and global routing with no overflow; `signoff/pending` lists what is open, each item with its figure.
+The design is not signed off. The flow (runs r07 and r08) takes the registered-sum netlist through placement, a balanced clock tree, global routing with no overflow and detailed routing with no violation; `signoff/pending` lists what is open, each item with its figure.
 
 RTL freeze: commit 8ce0e8e. One change followed it, with its reason in the commit: the channel store registers its sums ahead of the SRAM write (7094277), because the write data missed setup by 48 ps at global route (run r06). The outline that 52% utilization of the synthesized scan netlist gives at 1.3 to 1 is now a core of 252.720 x 194.400 um and a die of 257.040 x 198.720 um (250.992 x 192.240 um and 255.312 x 196.560 um before that change). Later RTL changes need a reason from a report, a review or a failing test, written in the commit.
 
@@ -33,7 +33,7 @@ Figures before routing rest on placement or global-route wire estimates and on t
 
 ## Open
 
-- No routed database, GDS, hand-off views or whole sign-off run of this netlist has landed yet (see `signoff/pending`).
+- The routed database's GDS, hand-off views and whole sign-off run have not landed yet (see `signoff/pending`). The eco stage, which repairs hold on the routed and extracted database, has not yet run on a routed database.
 - Hold at global route misses by up to 88 ps at FF on the feedthrough's input registers; the eco stage repairs hold on the routed, extracted database.
 - 63 FIFO output registers sit 51 ps after the mean clock arrival, against sign-off's 50 ps.
 - Synthesis gives 88,817 cells against the requirements' estimate of about 50,000 (run r01, run r07).
