@@ -19,7 +19,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final_dir/final.spef
 read_spef $final_dir/final.spef
-report_stage $final_dir "final, [join $finish_corners], functional mode, extracted parasitics"
+report_stage $final_dir "final, [join $finish_corners], functional mode, extracted parasitics" 0
 
 # layout picture
 exec -ignorestderr $::env(PYTHON_EXE) $root/flow/layout_image.py $final_dir/final.def $final_dir/final.png \

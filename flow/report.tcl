@@ -49,7 +49,9 @@ proc vt_counts {} {
 }
 
 # setup at the loaded corner: groups, worst paths, hold, area and the Vt mix
-proc report_stage {stage_dir label} {
+# OpenSTA's fanout check crashes on the finish stage's extracted parasitics (signal 11 in
+# CheckFanouts::check), so that stage leaves fanout to sign-off's electrical check
+proc report_stage {stage_dir label {fanout 1}} {
   global speed_share_limit
   define_regfile_groups
   set summary [open $stage_dir/timing_summary.txt w]
@@ -61,8 +63,8 @@ proc report_stage {stage_dir label} {
   }
   puts $summary ""
   puts $summary [format "hold: worst %.1f ps, total %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
-  puts $summary [format "electrical: %d slew, %d capacitance, %d fanout violations" [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  puts $summary [format "electrical: %d slew, %d capacitance, %s fanout violations" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [expr {$fanout ? [sta::max_fanout_violation_count] : "uncounted"}]]
   puts $summary [utilization_string]
   lassign [vt_counts] main speed
   set share [expr {double($speed) / max($main + $speed, 1)}]
@@ -72,7 +74,11 @@ proc report_stage {stage_dir label} {
   report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1 > $stage_dir/timing_paths.txt
   report_checks -path_delay max -group_path_count 30 -format end -digits 1 >> $stage_dir/timing_paths.txt
   report_checks -path_delay min -group_path_count 3 -digits 1 >> $stage_dir/timing_paths.txt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.txt
+  if {$fanout} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.txt
+  } else {
+    report_check_types -max_slew -max_capacitance -violators > $stage_dir/electrical.txt
+  }
   puts [read [open $stage_dir/timing_summary.txt]]
   if {$share > $speed_share_limit} {
     error [format "speed Vt on %.1f%% of the cells, over the limit of %.0f%%" [expr {100 * $share}] [expr {100 * $speed_share_limit}]]
