@@ -18,13 +18,13 @@ RTL freeze: commit 8ce0e8e. One change followed it, with its reason in the commi
 | register-file read with bypass, FF | one cycle | not yet measured on this netlist | |
 | port registers near the mean clock arrival | 5% of the period (50 ps) | 51.1 ps at SS after the clock tree (63 `fb_tdata` registers behind one clock gate) | r07, e7ff155 |
 | sounding time, four Nc = 2 users back to back | at most 42,000 cycles | 40,156 cycles | bench run `workload`, bf63fef |
-| feedthrough latency | exactly two cycles | two cycles in every cycle of bench run `feedthrough`; two registers on every bit of the placed netlist (`scripts/check_feedthrough.py`, earlier netlist) | bench bf63fef; 6984aaa |
+| feedthrough latency | exactly two cycles | two cycles in every cycle of bench run `feedthrough`; 513 bits, two registers each, in the final netlist of the routed database (`scripts/check_feedthrough.py`) | bench bf63fef; r08, e74a0a0 |
 | utilization at floorplan | 52% | 52.7% after placement, 55.2% after the clock tree, 55.4% at global route | r07, r08 |
 | outline | about 1.3 to 1 | core 252.720 x 194.400 um, die 257.040 x 198.720 um | r07, 1fadf97 |
 | cells | about 50,000 (estimate) | 88,817 after synthesis, 89,430 after placement, 102,972 at global route | r07, r08 |
-| SLVT share | at most 32% of cells | 0% at global route | r08 |
+| SLVT share | at most 32% of cells | 0% of 102,972 cells in the final netlist (`scripts/check_vt.py`) | r08, e74a0a0 |
 | static IR drop | at most 3% per rail | not yet measured | |
-| scan | 16 chains, full scan | 16 chains of 9,596 flops shift in the placed and restitched netlists of the earlier RTL (`scripts/scan_shift.sh`) | 6984aaa, 03e54ce |
+| scan | 16 chains, full scan | 16 chains of 10,629 flops shift in the final netlist of the routed database (`scripts/scan_shift.sh`, SCAN PASS) | r08, e74a0a0 |
 | coverage | 90% of lines and branches | 99.65% of lines, 99.47% of branches (sign-off `coverage`) | 7094277 |
 | mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants`, bf63fef |
 | equivalence, structure, crossings, gate simulation | pass | pass on the global-route database (sign-off run with it in place of the final database; gate simulation 20 of 20 runs) | r08, e74a0a0 |
