@@ -20,7 +20,7 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name ${design}_$corner $handoff_dir/${design}_$corner.lib
 
 if {$corner ne "SS"} {
-  return
+  exit
 }
 
 # abstract, and the pin order that both neighbours and the report builder abut to
