@@ -126,3 +126,13 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - none after seven iterations (16,276 after the first)
      - 727,442 um of wire, 948,142 vias; 137,339 fillers
      - ``r08_route.rst``
+   * - r09
+     - e74a0a0 (finish from the detailed route, no eco stage)
+     - whole sign-off run, both modes, SS, TT and FF, extracted
+     - +38.4 (SS)
+     - 0
+     - -56.5 (FF), -28.7 (SS)
+     - 
+     - 0 (router and deck)
+     - 13,039 um2 of cells, 55.4%; SIGNOFF FAIL: rtl, slack, clocks, electrical
+     - ``r09_signoff.rst``

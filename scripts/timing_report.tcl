@@ -405,9 +405,8 @@ foreach inst [$block getInsts] {
     dict set areas macros [expr {[dict get $areas macros] + $area}]
   } elseif {[string match TAPCELL* [$master getName]]} {
     dict set areas taps [expr {[dict get $areas taps] + $area}]
-  } else {
+  } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
     dict set areas cells [expr {[dict get $areas cells] + $area}]
-    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
     if {![regexp {_ASAP7_75t_(R|L|SL|SRAM)$} [$master getName] -> flavour]} {
       missing "[$master getName] is of no known Vt flavour"
       continue
