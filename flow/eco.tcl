@@ -12,8 +12,13 @@ set_dont_use $dont_use
 file mkdir $eco_dir
 
 set block [ord::get_db_block]
+# repair sees parasitics only as read from a SPEF, one corner at a time; the kit has one set of rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $eco_dir/route.spef
+foreach corner $route_corners {
+  read_spef -corner $corner $eco_dir/route.spef
+}
 
 # cells as routed
 set before [dict create]
