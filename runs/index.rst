@@ -136,3 +136,13 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 0 (router and deck)
      - 13,039 um2 of cells, 55.4%; SIGNOFF FAIL: rtl, slack, clocks, electrical
      - ``r09_signoff.rst``
+   * - r10
+     - 8a25be2
+     - eco stage on the routed database: repair done, incremental global route not finished
+     - 
+     - 
+     - 816 hold endpoints repaired with 2,608 buffers (before rerouting)
+     - 
+     - 
+     - 
+     - ``r10_eco_trial.rst``
