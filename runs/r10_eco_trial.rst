@@ -14,6 +14,6 @@ The first attempt (commit e74a0a0's script) repaired on the extraction held in m
    [INFO RSZ-0032] Inserted 2608 hold buffers.
    eco: 2608 new or resized cells on 5142 nets
 
-The 816 endpoints include the 10 ps margin; sign-off counted 298 misses at FF on the same database. Legalization moved only the new cells (at most 19.4 um). The incremental global route that follows ran on one thread for over 25 minutes without finishing, while many nets reported that their routing could not be restored from the guides (GRT-0304), and the run was still there when this record was written. No eco database, and so no sign-off run after it, exists yet.
+The 816 endpoints include the 10 ps margin; sign-off counted 298 misses at FF on the same database. Legalization moved only the new cells (at most 19.4 um). The incremental global route that follows ran on one thread for 45 minutes without finishing, while many nets reported that their routing could not be restored from the guides (GRT-0304), and the run was stopped there. No eco database, and so no sign-off run after it, exists yet.
 
 Next: route the changed nets without the incremental global route (global route of the whole database from its existing wires, or a detailed route that keeps the untouched wires), then finish, GDS, hand-off and sign-off.

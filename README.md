@@ -39,7 +39,7 @@ Timing figures rest on the abstract fakeram timing views, so paths through the m
 
 ## Open
 
-- Hold misses by up to 56.5 ps at FF. The eco stage (`flow/eco.tcl`, `make eco`) repairs setup and hold on the routed, extracted database and routes the changed nets again. On the routed database it repaired 816 hold endpoints (10 ps margin) with 2,608 buffers, but its incremental global route had not finished after 25 minutes on one thread (run r10), so no eco database exists yet.
+- Hold misses by up to 56.5 ps at FF. The eco stage (`flow/eco.tcl`, `make eco`) repairs setup and hold on the routed, extracted database and routes the changed nets again. On the routed database it repaired 816 hold endpoints (10 ps margin) with 2,608 buffers, but its incremental global route had not finished after 45 minutes on one thread and was stopped (run r10), so no eco database exists yet.
 - Port registers sit up to 68 ps from the mean clock arrival with extracted wires, although the tree aligned them to 51 ps on placement estimates; the channel store's write-gate branch has a clock-pin slew of 112 ps.
 - The RTL check needs the removed constant CORDIC bits and the renamed registers kept by name or listed under [[retimed]].
 - 22 data pins exceed the slew limit at SS behind two placement buffers.
