@@ -16,7 +16,7 @@ The stock tree of the previous runs (commit 1fadf97, ``flow/cts.tcl`` unchanged)
    u_feedback.g_macro[2]: clkbuf_3_5_0_clk_regs/Y -> u_macro/clk  188.9 ps of wire
    hold at FF before repair: 3,478 endpoints, WNS -372.3 ps, TNS -162,477 ps
 
-Two causes were read from the paths. The ungated registers sat about 100 ps ahead of the gated branches, so that every path from one to the other needed buffers. The SRAMs, hung on the input net of the nearest ungated leaf buffer, loaded trunk nets 20 to 80 um away with 25 fF each, and were clocked up to 190 ps late instead of ahead, so their inputs needed hold buffers as well (957 endpoints). Building the tree with ``-balance_levels`` gave exactly the same tree.
+Two causes were read from the paths. The ungated registers sat about 100 ps ahead of the gated branches, so that every path from one to the other needed buffers. The SRAMs, hung on the input net of the nearest ungated leaf buffer, loaded trunk nets 20 to 80 um away with 25 fF each, and were clocked up to 190 ps late instead of ahead, so their inputs needed hold buffers as well (957 endpoints). Building the tree with ``-balance_levels`` gave the same port-register and hold figures to the last digit (-372.345 ps, -162,476.844 ps), so the option changed nothing here.
 
 The fix, commit e7ff155, adds three steps after the tree is built (``flow/clock_balance.tcl``, ``flow/cts.tcl``, ``flow/port_clocks.tcl``). Leaf nets far below the mean arrival get delay buffers ahead of their driver, and leaves far above it move their driver up a level. Each SRAM gets a buffer of its own beside its clock pin, fed from the ungated net whose arrival is nearest to the mean less 100 ps. Port alignment moves a clock gate's input up a level where the late registers sit behind it, instead of moving the registers onto the gate's output.
 
