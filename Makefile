@@ -102,7 +102,7 @@ $(BUILD)/route/route.odb: $(BUILD)/route/global_route.odb $(call sha,flow/route.
 	$(call logged,env THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl,$(BUILD)/route/route.log)
 
 # repair on the routed database with extracted wires, and the changed nets routed again
-$(BUILD)/eco/route.odb: $(BUILD)/route/route.odb $(call sha,flow/eco.tcl flow/report.tcl flow/load.tcl constraints/func.sdc) \
+$(BUILD)/eco/route.odb: $(BUILD)/route/route.odb $(call sha,flow/eco.tcl flow/port_clocks.tcl flow/report.tcl flow/load.tcl constraints/func.sdc) \
 		$(SETTINGS)/eco+route+cts+place+reports.tcl
 	$(call logged,env THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl,$(BUILD)/eco/eco.log)
 

@@ -87,3 +87,95 @@ proc balance_clock_leaves {clock corner early_limit late_limit step rounds delay
   puts [format "leaf clocks: %d delay buffers, %d drivers raised, leaves %.1f to %.1f ps, mean %.1f ps" \
     $inserted $raised $low $high $mean]
 }
+
+# The builder sometimes clusters registers from both sides of a macro into one leaf, and its long
+# wire then gives a slow clock edge (112 ps at TT on the store's write registers, against 60). Such
+# a leaf is cut at the widest gap between its registers, and the far part gets a buffer of the same
+# kind, fed from the leaf driver's own input net.
+proc box_centre_um {box} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc split_wide_leaves {span_limit rounds} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set wide 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![regexp {^BUF} [$master getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      set parent [[$inst findITerm A] getNet]
+      if {$net eq "NULL" || $parent eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] eq $inst} continue
+        if {[regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+          set sinks {}
+          break
+        }
+        lassign [box_centre_um [[$iterm getInst] getBBox]] x y
+        lappend sinks [list $iterm $x $y]
+      }
+      if {[llength $sinks] < 2} continue
+      set x_span [expr {[lindex [lsort -real -index 1 $sinks] end 1] - [lindex [lsort -real -index 1 $sinks] 0 1]}]
+      set y_span [expr {[lindex [lsort -real -index 2 $sinks] end 2] - [lindex [lsort -real -index 2 $sinks] 0 2]}]
+      if {max($x_span, $y_span) <= $span_limit} continue
+      incr wide
+
+      # cut at the widest gap along the longer side
+      set axis [expr {$x_span >= $y_span ? 1 : 2}]
+      set sorted [lsort -real -index $axis $sinks]
+      set cut 1
+      set widest 0.0
+      for {set k 1} {$k < [llength $sorted]} {incr k} {
+        set gap [expr {[lindex $sorted $k $axis] - [lindex $sorted [expr {$k - 1}] $axis]}]
+        if {$gap > $widest} {
+          set widest $gap
+          set cut $k
+        }
+      }
+      set groups [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+
+      # the part farther from the driver moves
+      lassign [box_centre_um [$inst getBBox]] driver_x driver_y
+      set far ""
+      set far_distance -1.0
+      foreach group $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach sink $group {
+          set sum_x [expr {$sum_x + [lindex $sink 1]}]
+          set sum_y [expr {$sum_y + [lindex $sink 2]}]
+        }
+        set centre_x [expr {$sum_x / [llength $group]}]
+        set centre_y [expr {$sum_y / [llength $group]}]
+        set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+        if {$distance > $far_distance} {
+          set far_distance $distance
+          set far [list $group $centre_x $centre_y]
+        }
+      }
+      lassign $far group centre_x centre_y
+
+      set name leaf_split_[incr added]
+      set buffer [odb::dbInst_create $block $master $name]
+      set buffer_net [odb::dbNet_create $block ${name}_net]
+      $buffer_net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $buffer_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $buffer_net
+      }
+      $buffer setLocation [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+    }
+    puts [format "wide leaves, round %d: %d over %.0f um" $round $wide $span_limit]
+    if {!$wide} break
+  }
+  puts "wide leaves: $added buffers added"
+}

@@ -153,6 +153,8 @@ set leaf_late_limit 30
 set leaf_delay_step 30
 set leaf_rounds 6
 set leaf_delay_cell BUFx4_ASAP7_75t_L
+# a leaf whose registers spread wider than this (um) is split
+set leaf_span_limit 25
 # SRAM clocks lead the registers' mean arrival by this much (ps, SS); wire to the tap counts this
 # much a micron
 set sram_clock_lead 80
@@ -160,8 +162,8 @@ set sram_clock_wire_weight 0.5
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_clock_buffer_delay 20
 # port registers within these limits (ps) of the mean clock arrival, early and late
-set port_early_limit 20
-set port_late_limit 40
+set port_early_limit 15
+set port_late_limit 25
 set port_rounds 8
 set port_delay_cell BUFx2_ASAP7_75t_L
 # margins in ps: hold at FF covers the extracted wires that placement estimates miss
@@ -173,7 +175,12 @@ set hold_buffer_percent 40
 
 # eco
 set eco_dir $build_dir/eco
+# sign-off times hold at TT as well, where the store's scan paths missed by more than at SS
+set eco_corners {SS TT FF}
 set eco_setup_margin 10
+# port registers again, with extracted wires: routing moved them up to 20 ps beyond the estimate
+set eco_port_early_limit 30
+set eco_port_late_limit 35
 set eco_hold_margin 10
 
 # finish

@@ -30,6 +30,7 @@ set_wire_rc -clock -layer $clock_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -dont_use_dummy_load \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 set_propagated_clock [all_clocks]
+split_wide_leaves $leaf_span_limit $leaf_rounds
 
 # leaves to the registers' mean arrival, ahead of the SRAM taps
 balance_clock_leaves clk SS $leaf_early_limit $leaf_late_limit $leaf_delay_step $leaf_rounds $leaf_delay_cell
@@ -133,7 +134,7 @@ detailed_placement -max_displacement $max_displacement
 
 # port registers to the mean arrival, then the constraints again so that the budgets' reference
 # register is chosen on the final tree
-align_port_registers $port_early_limit $port_late_limit $port_rounds $port_delay_cell
+align_port_registers $port_early_limit $port_late_limit $port_rounds $port_delay_cell 1 port_clock_delay
 detailed_placement -max_displacement $max_displacement
 
 # scan chains in runs of one leaf clock each, ahead of hold repair

@@ -1,9 +1,10 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] port_clocks.tcl]
 
-# hold and setup repair on the routed database, with the routed wires extracted, then only the
+# slew, setup and hold repair on the routed database, with the routed wires extracted, then the
 # changed nets routed again
-read_checkpoint $route_dir/route.odb $route_corners
+read_checkpoint $route_dir/route.odb $eco_corners
 set ::clock_tree_built 1
 read_sdc $sdc_func
 unset_case_analysis [get_ports scan_en]
@@ -16,7 +17,7 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $eco_dir/route.spef
-foreach corner $route_corners {
+foreach corner $eco_corners {
   read_spef -corner $corner $eco_dir/route.spef
 }
 
@@ -27,11 +28,8 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-foreach {layer adjustment} $layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
+align_port_registers $eco_port_early_limit $eco_port_late_limit 1 $port_delay_cell 0 eco_port_clock_delay
+repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 
@@ -49,6 +47,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach net $::port_clock_nets {
+  dict set nets [$net getName] $net
+}
 puts "eco: [llength $changed] new or resized cells on [dict size $nets] nets"
 
 # only the changed cells move in legalization
@@ -65,13 +66,20 @@ foreach inst $locked {
 }
 global_connect
 
+# The incremental global route rebuilt every net from its guides on one thread (45 minutes without
+# an end), so the changed nets lose their wires and a full global route gives every net new
+# guides. The detailed router keeps the wires that remain and routes the rest.
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -congestion_report_file $eco_dir/congestion.rpt
 
 detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 filler_placement $fill_cells

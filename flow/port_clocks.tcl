@@ -5,6 +5,8 @@ proc port_register_clock_pins {} {
   foreach endpoint [get_fanout -from $inputs -endpoints_only -flat] {
     set inst [get_cells -quiet -of_objects $endpoint]
     if {![llength $inst]} continue
+    # a clock gate's enable is an endpoint too, but its registers, not the gate, must meet the mean
+    if {[string match ICG* [get_property $inst ref_name]]} continue
     set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
     if {[llength $clock_pin]} {
       dict set pins [get_full_name $clock_pin] $clock_pin
@@ -32,14 +34,21 @@ proc clock_arrival {pin} {
 }
 
 # Port budgets count from the mean clock arrival, and sign-off holds port registers to within
-# 30 ps of it. The tree leaves them up to 70 ps off, so a register that is early gets a delay
-# buffer on its clock, and one that is late moves up to the input of its leaf buffer.
-proc align_port_registers {early_limit late_limit rounds delay_cell} {
+# 50 ps of it. The tree leaves them up to 70 ps off, so a register that is early gets a delay
+# buffer on its clock, and one that is late moves up to the input of its leaf buffer. After the
+# tree, estimate is 1 and the wires are estimated from placement each round; on the routed
+# database it is 0, the extracted wires stand, and the clock nets that change are kept in
+# ::port_clock_nets for routing.
+set ::port_clock_nets {}
+
+proc align_port_registers {early_limit late_limit rounds delay_cell estimate prefix} {
   set block [ord::get_db_block]
   set inserted 0
   set raised 0
   for {set round 0} {$round < $rounds} {incr round} {
-    estimate_parasitics -placement
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
     set mean [mean_clock_arrival clk SS]
     set early [dict create]
     set shortfall [dict create]
@@ -59,9 +68,9 @@ proc align_port_registers {early_limit late_limit rounds delay_cell} {
 
     # a buffer adds about 20 ps at SS, so a register far off gets a few at once
     dict for {net pins} $early {
-      set stages [expr {max(1, int([tcl::mathfunc::min {*}[dict get $shortfall $net]] / 20.0))}]
+      set stages [expr {max(1, int(ceil([tcl::mathfunc::min {*}[dict get $shortfall $net]] / 20.0)))}]
       for {set stage 0} {$stage < $stages} {incr stage} {
-        set name port_clock_delay_[incr inserted]
+        set name ${prefix}_[incr inserted]
         insert_buffer -buffer_cell $delay_cell -net $net -load_pins $pins -buffer_name $name -net_name ${name}_net
         set net [get_full_name [get_nets -of_objects [get_pins [lindex $pins 0]]]]
       }
@@ -82,6 +91,7 @@ proc align_port_registers {early_limit late_limit rounds delay_cell} {
         if {$parent_driver eq "NULL"} continue
         set parent_master [[[$parent_driver getInst] getMaster] getName]
         if {[regexp {^BUF} $parent_master]} {
+          lappend ::port_clock_nets [$iterm getNet] $parent
           $iterm disconnect
           $iterm connect $parent
           incr raised
@@ -99,6 +109,7 @@ proc align_port_registers {early_limit late_limit rounds delay_cell} {
       set gate_clock [$gate findITerm CLK]
       set feeder [[$gate_clock getNet] getFirstOutput]
       if {$feeder eq "NULL" || ![regexp {^BUF} [[[$feeder getInst] getMaster] getName]]} continue
+      lappend ::port_clock_nets [$gate_clock getNet] [[[$feeder getInst] findITerm A] getNet]
       $gate_clock disconnect
       $gate_clock connect [[[$feeder getInst] findITerm A] getNet]
       incr raised
@@ -107,7 +118,9 @@ proc align_port_registers {early_limit late_limit rounds delay_cell} {
     if {![dict size $early] && !$moved} break
   }
   puts "port registers: $inserted clock delay buffers, $raised registers moved up one tree level"
-  estimate_parasitics -placement
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   set mean [mean_clock_arrival clk SS]
   set worst 0.0
   foreach pin [port_register_clock_pins] {
