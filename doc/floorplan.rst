@@ -134,8 +134,10 @@ Clock tree
 
 ``clk`` reaches about 10,600 flops, most of them behind about 200 clock gates: one for each register-file entry, each CORDIC stage, the channel store's registers, the second feedthrough stage, the quantizer's fields and the FIFO's registers. The tree is built from LVT buffers (BUFx4, BUFx8 and a BUFx12f root) on M5, whose resistance is well below the platform's default estimate. The SRAM clock pins are taken off the tree while it is built.
 
+The builder can cluster registers from both sides of a macro into one leaf, whose long wire then gives a slow clock edge. A leaf whose registers spread over more than 25 um is therefore cut at the widest gap between them, and the far part gets a buffer of the same size, fed from the net that feeds the leaf's own driver.
+
 The builder leaves the ungated registers about 100 ps ahead of the gated branches. Each leaf net more than 15 ps below the registers' mean arrival at SS therefore gets delay buffers ahead of its driver, one for about every 30 ps, and each leaf more than 30 ps above the mean moves its driver up one level, until every leaf is within those limits or six rounds have passed.
 
 The macros hold their inputs for 50 ps and launch their read data 218 ps after the clock, so they are clocked about 100 ps (SS) ahead of the registers' mean. Each macro gets a clock buffer of its own beside its clock pin, fed from the ungated tree net whose arrival is nearest to the mean less 100 ps, with 0.5 ps for each micron of wire to it counted against the net. Their write data and addresses come straight from registers, so the lead costs no setup that matters.
 
-Two steps follow, ahead of timing repair. The registers behind each interface are brought within 20 ps early and 40 ps late of the mean arrival, by delay buffers on the clock of an early register and, for a late one, a move to the input of its leaf buffer or, behind a clock gate, a move of the gate's clock up one level. The budgets count from that mean and the port registers must stay within 50 ps of it. The scan chains are then restitched: each chain keeps its flops, now in runs that share one leaf clock net, so that chain neighbours see almost no skew and their shift paths need few hold buffers. The constraints are read again after these steps, so the port budgets count from the final tree's mean arrival.
+Two steps follow, ahead of timing repair. The registers behind each interface are brought within 15 ps early and 25 ps late of the mean arrival, by delay buffers on the clock of an early register and, for a late one, a move to the input of its leaf buffer or, behind a clock gate, a move of the gate's clock up one level. A clock gate whose enable comes from a port is not itself a port register, although its enable is a timing endpoint; its registers are. The budgets count from that mean and the port registers must stay within 50 ps of it. Routed wires moved them up to 20 ps beyond the placement estimate, so the eco stage aligns them once more on the extracted wires, to 30 ps early and 35 ps late. The scan chains are then restitched: each chain keeps its flops, now in runs that share one leaf clock net, so that chain neighbours see almost no skew and their shift paths need few hold buffers. The constraints are read again after these steps, so the port budgets count from the final tree's mean arrival.

@@ -66,9 +66,10 @@ foreach inst $locked {
 }
 global_connect
 
-# The incremental global route rebuilt every net from its guides on one thread (45 minutes without
-# an end), so the changed nets lose their wires and a full global route gives every net new
-# guides. The detailed router keeps the wires that remain and routes the rest.
+# The changed nets lose their wires, a full global route gives every net new guides, and the
+# detailed router keeps the wires that remain and routes the rest. The global router's slack
+# estimates reduce each extracted net anew, which kept it on one thread for over 45 minutes, so
+# it runs on placement estimates and without critical nets.
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -79,7 +80,8 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 100 -congestion_report_file $eco_dir/congestion.rpt
+estimate_parasitics -placement
+global_route -congestion_iterations 100 -critical_nets_percentage 0 -congestion_report_file $eco_dir/congestion.rpt
 
 detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 filler_placement $fill_cells

@@ -37,62 +37,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after floorplan and placement"
 
-[[retimed]]
-registers = [
-  "u_engine.u_vectoring.g_iteration[0].stage_z[15]",
-  "u_engine.u_vectoring.g_iteration[1].stage_z[4]",
-  "u_engine.u_vectoring.g_iteration[1].stage_z[6]",
-  "u_engine.u_vectoring.g_iteration[1].stage_z[8]",
-  "u_engine.u_vectoring.g_iteration[1].stage_z[9]",
-  "u_engine.u_vectoring.g_iteration[1].stage_z[10]",
-  "u_engine.u_vectoring.g_iteration[1].stage_z[11]",
-  "u_engine.u_vectoring.g_iteration[1].stage_z[12]",
-  "u_engine.u_vectoring.g_iteration[1].stage_z[13]",
-  "u_engine.u_vectoring.g_iteration[1].stage_z[14]",
-  "u_engine.u_vectoring.g_iteration[1].stage_z[15]",
-  "u_engine.u_vectoring.g_iteration[2].stage_z[0]",
-  "u_engine.u_vectoring.g_iteration[2].stage_z[3]",
-  "u_engine.u_vectoring.g_iteration[2].stage_z[4]",
-  "u_engine.u_vectoring.g_iteration[3].stage_z[0]",
-  "u_engine.u_vectoring.g_iteration[4].stage_z[0]",
-  "u_engine.u_vectoring.g_iteration[5].stage_z[0]",
-  "u_engine.u_vectoring.g_iteration[6].stage_z[0]",
-  "u_engine.u_vectoring.g_iteration[7].stage_z[0]",
-  "u_engine.u_vectoring.g_iteration[8].stage_z[0]",
-  "u_engine.u_vectoring.g_iteration[9].stage_z[0]",
-  "u_engine.u_vectoring.g_iteration[10].stage_z[0]",
-  "u_engine.u_vectoring.g_iteration[11].stage_z[0]",
-  "u_engine.u_vectoring.g_iteration[12].stage_z[0]",
-  "u_engine.u_vectoring.g_iteration[13].stage_z[0]",
-  "u_engine.u_vectoring.g_iteration[14].stage_z[0]",
-  "u_engine.u_vectoring.g_iteration[15].stage_z[0]",
-  "u_engine.u_vectoring.g_iteration[16].stage_z[0]",
-  "u_engine.u_vectoring.g_iteration[17].stage_z[0]",
-  "u_engine.u_vectoring.gain_angle[0]",
-  "u_engine.u_vectoring.gain_sum[1]",
-  "u_engine.u_quantizer.vector_angle[0]",
-  "u_engine.u_rotation_real.gain_sum_x[1]",
-  "u_engine.u_rotation_real.gain_sum_y[1]",
-  "u_engine.u_rotation_imaginary.gain_sum_x[1]",
-  "u_engine.u_rotation_imaginary.gain_sum_y[1]",
-]
-reason = "synthesis removes these register bits of the CORDIC pipelines and the quantizer, each constant after reset or never read"
-
-[[retimed]]
-registers = [
-  "u_engine.read_addr[8]",
-  "u_engine.read_addr[9]",
-  "u_engine.read_addr[10]",
-  "u_engine.read_addr[11]",
-  "u_engine.read_addr[20]",
-  "u_engine.read_addr[21]",
-  "u_engine.read_addr[22]",
-  "u_engine.read_addr[23]",
-  "u_engine.rotation_slot",
-  "u_engine.u_regfile.write_enable",
-]
-reason = "synthesis merges the sequencer's registers that always hold equal values (slot fields shared by read ports and the rotation slot), and the register-file write enables are the sequencer's own registers"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
