@@ -1,7 +1,7 @@
-r11: RTL register check, two trials
-===================================
+r11: RTL register check, four trials
+====================================
 
-Sign-off's ``rtl`` check failed in r09 because 2,327 registers' next states differ from the RTL, all through 49 RTL registers that have no partner in the netlist and 36 netlist registers without a name. Two ways to clear it were tried with ``signoff run --only rtl``, each in a scratch folder. Neither was adopted.
+Sign-off's ``rtl`` check failed in r09 because 2,327 registers' next states differ from the RTL, all through 49 RTL registers that have no partner in the netlist and 36 netlist registers without a name. Four ways to clear it were tried with ``signoff run --only rtl``, each in a scratch folder, the later ones on a floorplan database of the trial's netlist. The last passes; it is not yet adopted, since it changes the netlist that the frozen outline was derived from.
 
 The first listed the 49 registers under two ``[[retimed]]`` entries (the removed CORDIC bits, and the merged sequencer registers with the register-file write enables), on the final netlist of r09. The check still failed with the same 2,327 registers. What the listed registers feed rests on random runs, and those runs start the RTL's copies of the removed bits at random values, while the netlist holds them at the constant that synthesis proved.
 
@@ -42,4 +42,36 @@ The second kept every register through generic synthesis (``setattr -set keep 1 
      - 36
      - 2,282
 
-The check stays open. A synthesis that keeps constant flops through mapping and names the flops behind output ports, or RTL whose pipeline registers carry no bit that is constant after the first stage, would be the next attempt; neither was run.
+The third trial wrote the generic synthesis out as its steps, with ``-keepdc`` on every optimization, so that no flop whose first value is unknown becomes a constant. It kept every constant bit (10,732 flops). The 38 flops still unnamed fed the sequencer's address and angle registers from its schedule tables: ``memory_dff`` had merged the registers behind those table reads into memory read ports, and ``memory_map`` made new, unnamed flops of them. Flattening ahead of the flop naming also gave the flops the flat names that the check reads (``u_engine.read_addr[11]``, ``u_engine.u_regfile.write_enable[0]``), with the technology mapping then done on the flat design.
+
+The fourth trial added ``memory -nomap -nordff``, so that no register is merged into a read port, and the check passed:
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 116 s
+
+.. list-table:: Netlists of the third and fourth trials against r09's
+   :header-rows: 1
+
+   * - netlist
+     - flops
+     - cells
+     - cell area (um2)
+     - rtl check
+   * - r09 (hierarchical mapping)
+     - 10,629
+     - 88,809
+     - 24,537
+     - 2,327 registers differ
+   * - ``-keepdc``, flat mapping
+     - 10,732
+     - 77,787
+     - 
+     - 1,877 registers differ
+   * - ``-keepdc``, ``-nordff``, flat mapping
+     - 10,694
+     - 77,675
+     - 23,249
+     - pass
+
+The check stays open for the layout. Adopting the fourth synthesis changes the netlist behind the outline that was fixed at RTL freeze (about 5% less cell area), so it needs the outline decided first, and then a whole run from synthesis; its timing was not measured.
