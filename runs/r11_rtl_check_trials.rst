@@ -56,7 +56,7 @@ The fourth trial added ``memory -nomap -nordff``, so that no register is merged 
    * - netlist
      - flops
      - cells
-     - cell area (um2)
+     - area with the macros (um2)
      - rtl check
    * - r09 (hierarchical mapping)
      - 10,629
@@ -74,4 +74,4 @@ The fourth trial added ``memory -nomap -nordff``, so that no register is merged 
      - 23,249
      - pass
 
-The check stays open for the layout. Adopting the fourth synthesis changes the netlist behind the outline that was fixed at RTL freeze (about 5% less cell area), so it needs the outline decided first, and then a whole run from synthesis; its timing was not measured.
+The check stays open for the layout. Adopting the fourth synthesis changes the netlist behind the outline that was fixed at RTL freeze (12% less standard-cell area, 10,556 against 9,268 um2 beside the macros' 13,981), so it needs the outline decided first, and then a whole run from synthesis; its timing was not measured.
