@@ -29,6 +29,39 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 align_port_registers $eco_port_early_limit $eco_port_late_limit 1 $port_delay_cell 0 eco_port_clock_delay
+set moved_clock_nets {}
+foreach net $::port_clock_nets {
+  lappend moved_clock_nets [$net getName]
+}
+
+# a delay buffer whose registers all moved up drives nothing now, and the router wants a guide for
+# every pin
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        incr loads
+      }
+    }
+    if {$loads} continue
+    set input_net [[$inst findITerm A] getNet]
+    if {$input_net ne "NULL"} {
+      lappend moved_clock_nets [$input_net getName]
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set again 1
+  }
+}
+puts "eco: $removed buffers without a load removed"
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 
@@ -51,8 +84,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net $::port_clock_nets {
-  dict set nets [$net getName] $net
+foreach name $moved_clock_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set nets $name $net
+  }
 }
 puts "eco: [llength $changed] new or resized cells on [dict size $nets] nets"
 
