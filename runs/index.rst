@@ -146,3 +146,53 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - 
      - ``r10_eco_trial.rst``
+   * - r11
+     - e74a0a0 netlist; trial synthesis in a scratch folder
+     - sign-off's rtl check alone: ``[[retimed]]`` entries, kept registers, ``-keepdc`` with flat naming
+     - 
+     - 
+     - 
+     - 
+     - 
+     - last trial passes the check; 77,675 cells against 88,809 (not adopted)
+     - ``r11_rtl_check_trials.rst``
+   * - r12
+     - 2b40861, 8c8fad6 (scratch copies of the eco stage)
+     - eco stage on r08's routed database, up to the global route of the changed nets
+     - 
+     - 
+     - 814 hold endpoints repaired with 982 cells (2,909 with buffers alone)
+     - none with delay cells; 934 gcells over with buffers alone
+     - 
+     - 
+     - ``r12_eco_trials.rst``
+   * - r13 (clock tree)
+     - a2f92c6, clean checkout
+     - synthesis to clock tree and repair
+     - +84.4
+     - 0
+     - +3.3 (SS and FF)
+     - 
+     - 
+     - 27,145 (55.3%); 103,006 cells; 11,786 hold buffers; 46 leaf splits
+     - ``r13_clean_run.rst``
+   * - r13 (global route)
+     - a2f92c6, clean checkout
+     - global route, setup repair only
+     - +24.5
+     - 0
+     - -73.6 (FF, repaired in the eco stage)
+     - none (23.4% usage)
+     - 
+     - 27,222 (55.4%); 103,286 cells
+     - ``r13_clean_run.rst``
+   * - r13 (detailed route)
+     - a2f92c6, clean checkout
+     - detailed route, 12 threads, 2 h 33 min
+     - 
+     - 
+     - 
+     - 
+     - none after seven iterations (15,863 after the first)
+     - 726,440 um of wire, 948,705 vias
+     - ``r13_clean_run.rst``

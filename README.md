@@ -2,38 +2,38 @@
 
 Tomball-SND is the uplink sounding separator and steering-angle compressor of a Wi-Fi 7 access point, built as one ASAP7 hard macro at 1.0 GHz. It takes the FFT's stream of one 80 MHz segment, separates eight spatial streams by accumulating the P-matrix inversion for every fourth tone in four 256x256 SRAMs, runs a Givens engine of one vectoring and two rotation CORDIC pipelines over each user's 4x2 channel block, and streams one 64-bit word of 802.11be MU codebook angles per user-tone to the MAC through a 1024-word FIFO of four 256x64 SRAMs. A 512-bit receive sample bus passes through with exactly two register stages. Software sets the stream-to-user map and starts a sounding over APB at 100 MHz.
 
-The design is not signed off. The flow takes the registered-sum netlist through placement, a balanced clock tree, global routing with no overflow and detailed routing with no violation (runs r07 and r08), and the first whole sign-off run on that layout (run r09) passes 25 checks, DRC, LVS, routing, IR drop and power among them, and fails four: hold (up to 56.5 ps at FF), clocks (port registers up to 68.4 ps from the mean, clock-pin slew 112 ps at TT), electrical (22 slew violations at SS) and the RTL-to-netlist register check. `signoff/pending` lists each miss with its figure.
+The design is not signed off. Run r13 took a clean checkout through synthesis, placement, the clock tree, global routing with no overflow and detailed routing with no violation, and ran the whole sign-off on that layout. Four checks fail. Hold misses by up to 66.3 ps at FF, port registers sit up to 81.1 ps from the mean clock arrival at SS, and 22 pins exceed the slew limit at SS. The eco stage repairs all three on the routed database, but its detailed route did not converge, so sign-off read the layout without that repair. The RTL-to-netlist register check fails through registers that synthesis removes or leaves unnamed; a synthesis that keeps them passes it in a trial (run r11) and is not yet adopted. `signoff/pending` lists each miss with its figure.
 
-![Routed layout, cells coloured by unit](runs/r08_final.png)
+![Routed layout, cells coloured by unit](runs/r13_final.png)
 
 RTL freeze: commit 8ce0e8e. One change followed it, with its reason in the commit: the channel store registers its sums ahead of the SRAM write (7094277), because the write data missed setup by 48 ps at global route (run r06). The outline that 52% utilization of the synthesized scan netlist gives at 1.3 to 1 is now a core of 252.720 x 194.400 um and a die of 257.040 x 198.720 um (250.992 x 192.240 um and 255.312 x 196.560 um before that change). Later RTL changes need a reason from a report, a review or a failing test, written in the commit.
 
 ## Targets and measured results
 
-Figures of run r09 come from the routed database of commit e74a0a0, finished without the eco stage, and the sign-off run on it.
+Figures of run r13 come from a clean checkout of commit a2f92c6 through detailed routing, finished without the eco stage's repair (its detailed route did not converge), and the whole sign-off run on it.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, setup WNS >= 0 | +38.4 ps at SS, +180.5 ps at TT, +232.6 ps at FF (sign-off, extracted) | r09, e74a0a0 |
-| hold at SS and FF | >= 0 | -28.7 ps at SS (58 endpoints), -56.5 ps at FF (298 endpoints); the eco stage that repairs it has not run | r09, e74a0a0 |
-| register-file read with bypass, SS | one cycle | setup: read +38.4 ps, bypass +70.6 ps, write +196.8 ps; hold +54.5, +121.2, +24.9 ps (`scripts/timing_report.tcl`) | r09, e74a0a0 |
-| register-file read with bypass, FF | one cycle | setup: read +456.4 ps, bypass +450.9 ps, write +555.5 ps; hold +22.8, +50.2, +8.3 ps | r09, e74a0a0 |
-| port registers near the mean clock arrival | 5% of the period (50 ps) | 68.4 ps at SS, 63.4 ps at TT, 63.0 ps at FF (306 of 1,224 over at SS) | r09, e74a0a0 |
-| clock-pin slew | 60 ps (sign-off, TT) | 112 ps at TT on 54 of 10,629 pins | r09, e74a0a0 |
-| sounding time, four Nc = 2 users back to back | at most 42,000 cycles | 40,156 cycles | bench run `workload`, bf63fef |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, setup WNS >= 0 | +40.8 ps at SS, +175.6 ps at TT, +219.7 ps at FF (sign-off, extracted) | r13, a2f92c6 |
+| hold at SS and FF | >= 0 | -41.9 ps at SS (13 endpoints), -51.0 ps at TT (40), -66.3 ps at FF (338); the eco stage's repair was not routed | r13, a2f92c6 |
+| register-file read with bypass, SS | one cycle | see `build/tomball_snd/final/timing` (`scripts/timing_report.tcl`); r09: read +38.4 ps, bypass +70.6 ps, write +196.8 ps setup | r09, e74a0a0 |
+| register-file read with bypass, FF | one cycle | r09: read +456.4 ps, bypass +450.9 ps, write +555.5 ps setup; hold +22.8, +50.2, +8.3 ps | r09, e74a0a0 |
+| port registers near the mean clock arrival | 5% of the period (50 ps) | 81.1 ps at SS (258 of 1,224 over), 61.3 ps at TT (4 over), 50.1 ps at FF (1 over) | r13, a2f92c6 |
+| clock-pin slew | 60 ps (sign-off, TT) | 59.97 ps at TT, no pin over (112 ps in r09, before the wide leaves were split) | r13, a2f92c6 |
+| sounding time, four Nc = 2 users back to back | at most 42,000 cycles | 40,156 cycles | bench run `workload`, r13, a2f92c6 |
 | feedthrough latency | exactly two cycles | two cycles in every cycle of bench run `feedthrough`; 513 bits, two registers each, in the routed netlist (`scripts/check_feedthrough.py`) | bench bf63fef; r09 |
-| utilization at floorplan | 52% | 52.7% after placement, 55.4% routed (sign-off) | r07, r09 |
-| outline | about 1.3 to 1 | core 252.720 x 194.400 um, die 257.040 x 198.720 um | r07, 1fadf97 |
-| cells | about 50,000 (estimate) | 88,809 after synthesis, 102,972 placed after routing (fillers aside) | r07, r09 |
-| SLVT share | at most 32% of cells | 0% of 102,972 cells (`scripts/check_vt.py`) | r09, e74a0a0 |
-| static IR drop | at most 3% per rail | 1.95% (13.6 mV), fed over the M9 pin shapes; an estimate, since the macros' 5 and 2 mW are assumed | r09, e74a0a0 |
-| power | | 63.6 mW on the workload, 50.6 mW of it the assumed macro power; an estimate | r09, e74a0a0 |
-| DRC, LVS, routing | clean | DRC 0 (on 104 of 520 windows, stock-block rules aside), LVS pass (metal traced to pins), 0 router violations | r09, e74a0a0 |
-| scan | 16 chains, full scan | 16 chains of 10,629 flops shift in the routed netlist (`scripts/scan_shift.sh`) | r09, e74a0a0 |
-| coverage | 90% of lines and branches | 100% of lines and branches | r09 |
-| mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | r09, bf63fef |
-| equivalence, structure, crossings, gate simulation | pass | pass on the routed database (gate simulation 20 of 20 runs) | r09, e74a0a0 |
-| RTL-to-netlist registers | pass | 2,327 of 10,656 registers differ, through 49 removed constant bits and 36 renamed registers | r09, e74a0a0 |
+| utilization at floorplan | 52% | 52.7% after placement, 55.4% routed (sign-off) | r07, r13, a2f92c6 |
+| outline | about 1.3 to 1 | core 252.720 x 194.400 um, die 257.040 x 198.720 um | r13, a2f92c6 |
+| cells | about 50,000 (estimate) | 88,809 after synthesis, 103,286 placed after routing (fillers aside) | r13, a2f92c6 |
+| SLVT share | at most 32% of cells | 0% (`scripts/check_vt.py`, r09) | r09, e74a0a0 |
+| static IR drop | at most 3% per rail | 1.93% VDD, 1.90% VSS (13.5 mV), fed over the M9 pin shapes; an estimate, since the macros' 5 and 2 mW are assumed | r13, a2f92c6 |
+| power | | 63.7 mW on the workload, 50.6 mW of it the assumed macro power; an estimate | r13, a2f92c6 |
+| DRC, LVS, routing | clean | DRC 0 (on 104 of 520 windows, stock-block rules aside), LVS pass (metal traced to pins), 0 router violations | r13, a2f92c6 |
+| scan | 16 chains, full scan | 16 chains of 10,629 flops shift in the routed netlist (`scripts/scan_shift.sh`, r09) | r09, e74a0a0 |
+| coverage | 90% of lines and branches | 100% of lines and branches | r13, a2f92c6 |
+| mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | r13, a2f92c6 |
+| equivalence, structure, crossings, gate simulation | pass | pass on the routed database (gate simulation 20 of 20 runs) | r13, a2f92c6 |
+| RTL-to-netlist registers | pass | 2,327 of 10,656 registers differ, through 49 removed or merged registers and 36 unnamed ones; a trial synthesis passes (r11) | r13, a2f92c6; r11 |
 
 Timing figures rest on the abstract fakeram timing views, so paths through the macros are estimates. `runs/index.rst` lists every run, and `signoff/pending` lists every open item with its figure.
 
