@@ -196,3 +196,13 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - none after seven iterations (15,863 after the first)
      - 726,440 um of wire, 948,705 vias
      - ``r13_clean_run.rst``
+   * - r13 (sign-off)
+     - a2f92c6, eco stage of bb6e6a8 stopped, finish from the detailed route
+     - whole sign-off run, both modes, SS, TT and FF, extracted
+     - +40.8 (SS)
+     - 0
+     - -66.3 (FF), -41.9 (SS)
+     - 
+     - 0 (router and deck)
+     - 13,065 um2 of cells, 55.4%; SIGNOFF FAIL: clocks (port skew), slack (hold), electrical, rtl
+     - ``r13_clean_run.rst``
