@@ -87,3 +87,23 @@ Sign-off
 Splitting the wide leaves cleared the clock-pin slew, with no margin left. The port registers came out worse at SS than in r09 although the tree had them within 15.3 ps on its estimate: with the extracted wires the mean arrival is 511.7 ps, and the registers whose clocks the tree had delayed (the sequencer's and the ingest's) are the early ones now. The eco stage's alignment on extracted wires, which moved 718 late registers up one level, was never routed. Hold is slightly worse than in r09, with the same channel-store paths at the top, since neither layout had the repair after routing.
 
 Not checked in this run: the eco stage's detailed route of the changed nets, which must route them while it keeps every other wire; its first attempt with guides for every net broke down, and why was not found.
+
+The project's own scripts ran after sign-off, on the final netlist and database: the four-state reset simulation (no control output unknown in 2,195 core cycles), the scan shift through all 16 chains (10,629 flops), the feedthrough check (513 bits, two registers each), the Vt mix (0% SLVT of 103,286 cells) and the timing report on sign-off's SPEF files.
+
+.. list-table:: Register-file path groups (ps, setup / hold)
+   :header-rows: 1
+
+   * - group
+     - SS
+     - FF
+   * - read
+     - +40.8 / +58.4
+     - +454.6 / +15.5
+   * - read with bypass
+     - +87.4 / +110.9
+     - +470.9 / +41.1
+   * - write
+     - +168.7 / +13.7
+     - +535.7 / +7.8
+
+The timing report puts the worst port register at 56.5 ps from the mean at SS (``ft_out_*``), where sign-off finds 81.1 ps at ``u_engine.u_sequencer.walk_rank[1]``. Sign-off's set of port registers therefore holds registers that the flow's own search, which also steers the alignment, does not find; that difference was not traced in this run.

@@ -16,20 +16,20 @@ Figures of run r13 come from a clean checkout of commit a2f92c6 through detailed
 | --- | --- | --- | --- |
 | core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, setup WNS >= 0 | +40.8 ps at SS, +175.6 ps at TT, +219.7 ps at FF (sign-off, extracted) | r13, a2f92c6 |
 | hold at SS and FF | >= 0 | -41.9 ps at SS (13 endpoints), -51.0 ps at TT (40), -66.3 ps at FF (338); the eco stage's repair was not routed | r13, a2f92c6 |
-| register-file read with bypass, SS | one cycle | see `build/tomball_snd/final/timing` (`scripts/timing_report.tcl`); r09: read +38.4 ps, bypass +70.6 ps, write +196.8 ps setup | r09, e74a0a0 |
-| register-file read with bypass, FF | one cycle | r09: read +456.4 ps, bypass +450.9 ps, write +555.5 ps setup; hold +22.8, +50.2, +8.3 ps | r09, e74a0a0 |
+| register-file read with bypass, SS | one cycle | setup: read +40.8 ps, bypass +87.4 ps, write +168.7 ps; hold +58.4, +110.9, +13.7 ps (`scripts/timing_report.tcl`) | r13, a2f92c6 |
+| register-file read with bypass, FF | one cycle | setup: read +454.6 ps, bypass +470.9 ps, write +535.7 ps; hold +15.5, +41.1, +7.8 ps | r13, a2f92c6 |
 | port registers near the mean clock arrival | 5% of the period (50 ps) | 81.1 ps at SS (258 of 1,224 over), 61.3 ps at TT (4 over), 50.1 ps at FF (1 over) | r13, a2f92c6 |
 | clock-pin slew | 60 ps (sign-off, TT) | 59.97 ps at TT, no pin over (112 ps in r09, before the wide leaves were split) | r13, a2f92c6 |
 | sounding time, four Nc = 2 users back to back | at most 42,000 cycles | 40,156 cycles | bench run `workload`, r13, a2f92c6 |
-| feedthrough latency | exactly two cycles | two cycles in every cycle of bench run `feedthrough`; 513 bits, two registers each, in the routed netlist (`scripts/check_feedthrough.py`) | bench bf63fef; r09 |
+| feedthrough latency | exactly two cycles | two cycles in every cycle of bench run `feedthrough`; 513 bits, two registers each, in the routed netlist (`scripts/check_feedthrough.py`) | bench and netlist, r13, a2f92c6 |
 | utilization at floorplan | 52% | 52.7% after placement, 55.4% routed (sign-off) | r07, r13, a2f92c6 |
 | outline | about 1.3 to 1 | core 252.720 x 194.400 um, die 257.040 x 198.720 um | r13, a2f92c6 |
 | cells | about 50,000 (estimate) | 88,809 after synthesis, 103,286 placed after routing (fillers aside) | r13, a2f92c6 |
-| SLVT share | at most 32% of cells | 0% (`scripts/check_vt.py`, r09) | r09, e74a0a0 |
+| SLVT share | at most 32% of cells | 0% of 103,286 cells (`scripts/check_vt.py`) | r13, a2f92c6 |
 | static IR drop | at most 3% per rail | 1.93% VDD, 1.90% VSS (13.5 mV), fed over the M9 pin shapes; an estimate, since the macros' 5 and 2 mW are assumed | r13, a2f92c6 |
 | power | | 63.7 mW on the workload, 50.6 mW of it the assumed macro power; an estimate | r13, a2f92c6 |
 | DRC, LVS, routing | clean | DRC 0 (on 104 of 520 windows, stock-block rules aside), LVS pass (metal traced to pins), 0 router violations | r13, a2f92c6 |
-| scan | 16 chains, full scan | 16 chains of 10,629 flops shift in the routed netlist (`scripts/scan_shift.sh`, r09) | r09, e74a0a0 |
+| scan | 16 chains, full scan | 16 chains of 10,629 flops shift in the routed netlist (`scripts/scan_shift.sh`) | r13, a2f92c6 |
 | coverage | 90% of lines and branches | 100% of lines and branches | r13, a2f92c6 |
 | mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | r13, a2f92c6 |
 | equivalence, structure, crossings, gate simulation | pass | pass on the routed database (gate simulation 20 of 20 runs) | r13, a2f92c6 |
