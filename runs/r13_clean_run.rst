@@ -106,4 +106,4 @@ The project's own scripts ran after sign-off, on the final netlist and database:
      - +168.7 / +13.7
      - +535.7 / +7.8
 
-The timing report puts the worst port register at 56.5 ps from the mean at SS (``ft_out_*``), where sign-off finds 81.1 ps at ``u_engine.u_sequencer.walk_rank[1]``. Sign-off's set of port registers therefore holds registers that the flow's own search, which also steers the alignment, does not find; that difference was not traced in this run.
+The timing report puts the worst port register at 56.5 ps from the mean at SS (``ft_out_*``), where sign-off finds 81.1 ps at ``u_engine.u_sequencer.walk_rank[1]``. Sign-off's set of port registers therefore holds registers that the flow's own search, which also steers the alignment, does not find. A probe on the final database showed that ``walk_rank[1]`` sits on an ungated leaf of the main tree and is not among the endpoints that any ``snd_*``, ``ft_in_*`` or ``fb_tready`` input reaches through logic; why sign-off counts it was not found.
