@@ -1,7 +1,14 @@
 # port registers of clk: flops that a clk input port reaches through logic alone, or that reach a clk output
 proc port_register_clock_pins {} {
   set pins {}
-  set inputs [get_ports {snd_* ft_in_* fb_tready}]
+  # the core's scan ports and its reset are timed on clk in functional mode too; chain 15 is on pclk
+  set scan_inputs {}
+  set scan_outputs {}
+  for {set chain 0} {$chain < 15} {incr chain} {
+    lappend scan_inputs "scan_in\[$chain\]"
+    lappend scan_outputs "scan_out\[$chain\]"
+  }
+  set inputs [get_ports [concat {snd_* ft_in_* fb_tready rst_n} $scan_inputs]]
   foreach endpoint [get_fanout -from $inputs -endpoints_only -flat] {
     set inst [get_cells -quiet -of_objects $endpoint]
     if {![llength $inst]} continue
@@ -12,7 +19,7 @@ proc port_register_clock_pins {} {
       dict set pins [get_full_name $clock_pin] $clock_pin
     }
   }
-  set outputs [get_ports {snd_tready ft_out_* fb_tdata* fb_tvalid fb_tlast}]
+  set outputs [get_ports [concat {snd_tready ft_out_* fb_tdata* fb_tvalid fb_tlast} $scan_outputs]]
   foreach startpoint [get_fanin -to $outputs -startpoints_only -flat] {
     # input ports that reach an output through logic start paths too
     if {[string first / [get_full_name $startpoint]] < 0} continue
