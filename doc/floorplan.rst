@@ -140,7 +140,7 @@ The builder leaves the ungated registers about 100 ps ahead of the gated branche
 
 The macros hold their inputs for 50 ps and launch their read data 218 ps after the clock, so they are clocked about 100 ps (SS) ahead of the registers' mean. Each macro gets a clock buffer of its own beside its clock pin, fed from the ungated tree net whose arrival is nearest to the mean less 100 ps, with 0.5 ps for each micron of wire to it counted against the net. Their write data and addresses come straight from registers, so the lead costs no setup that matters.
 
-Two steps follow, ahead of timing repair. The registers behind each interface are brought within 15 ps early and 25 ps late of the mean arrival, by delay buffers on the clock of an early register and, for a late one, a move to the input of its leaf buffer or, behind a clock gate, a move of the gate's clock up one level. A clock gate whose enable comes from a port is not itself a port register, although its enable is a timing endpoint; its registers are. The budgets count from that mean and the port registers must stay within 50 ps of it. Routed wires moved them up to 20 ps beyond the placement estimate, so the eco stage aligns them once more on the extracted wires, to 30 ps early and 35 ps late. The scan chains are then restitched: each chain keeps its flops, now in runs that share one leaf clock net, so that chain neighbours see almost no skew and their shift paths need few hold buffers. The constraints are read again after these steps, so the port budgets count from the final tree's mean arrival.
+Two steps follow, ahead of timing repair. The registers behind each interface are brought within 15 ps early and 25 ps late of the mean arrival, by delay buffers on the clock of an early register and, for a late one, a move to the input of its leaf buffer or, behind a clock gate, a move of the gate's clock up one level. The scan inputs and outputs of chains 0 to 14 and the core reset are timed on ``clk`` in functional mode as well, so the first and last flop of each such chain and the first stage of the core reset synchronizer count as port registers too. A clock gate whose enable comes from a port is not itself a port register, although its enable is a timing endpoint; its registers are. The budgets count from that mean and the port registers must stay within 50 ps of it. Routed wires moved them up to 20 ps beyond the placement estimate, so the eco stage aligns them once more on the extracted wires, to 30 ps early and 35 ps late. The scan chains are then restitched: each chain keeps its flops, now in runs that share one leaf clock net, so that chain neighbours see almost no skew and their shift paths need few hold buffers. The constraints are read again after these steps, so the port budgets count from the final tree's mean arrival.
 
 Repair on the routed database
 -----------------------------

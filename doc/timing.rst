@@ -74,7 +74,7 @@ Register clock arrival
    For each clock, the number of registers and their mean, earliest and latest clock arrival. The arrival of a register is the latency of the rising edge at its clock pin, midway between early and late. SRAMs are left out.
 
 Port registers
-   For each interface (``snd_*``, ``ft_in_*``, ``ft_out_*``, ``fb_*``, ``apb_*``) and direction, the registers that its inputs reach or that drive its outputs through logic, their earliest and latest arrival, the spread, and the largest distance from the mean arrival of their clock. A row whose distance exceeds the larger of 5% of the clock period and 30 ps (50 ps on ``clk``, 500 ps on ``pclk``) is marked "over". With ideal clocks every arrival is 0.
+   For each interface (``snd_*``, ``ft_in_*``, ``ft_out_*``, ``fb_*``, ``apb_*``, the scan inputs and each reset pin) and direction, the registers that its inputs reach or that drive its outputs through logic, their earliest and latest arrival, the spread, and the largest distance from the mean arrival of their clock. A row whose distance exceeds the larger of 5% of the clock period and 30 ps (50 ps on ``clk``, 500 ps on ``pclk``) is marked "over". The scan outputs are left out, because ``scan_en`` gates them off in functional mode. With ideal clocks every arrival is 0.
 
 Vt mix
    Standard cells of each flavour, taps, fillers and decaps aside, and the SLVT share against its limit of 32% of the cells.

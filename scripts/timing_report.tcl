@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] .. flow config.tcl]
 source [file join [file dirname [info script]] .. flow report.tcl]
 
 set report_corners {SS FF}
-set interfaces {snd_* ft_in_* ft_out_* fb_* apb_*}
+set interfaces {snd_* ft_in_* ft_out_* fb_* apb_* scan_in* rst_n presetn}
 
 proc fail {message} {
   puts "TIMING REPORT FAIL: $message"
