@@ -101,10 +101,17 @@ $(BUILD)/route/global_route.odb: $(BUILD)/cts/cts.odb $(call sha,flow/global_rou
 $(BUILD)/route/route.odb: $(BUILD)/route/global_route.odb $(call sha,flow/route.tcl flow/load.tcl) $(SETTINGS)/route.tcl
 	$(call logged,env THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl,$(BUILD)/route/route.log)
 
-# repair on the routed database with extracted wires, and the changed nets routed again
-$(BUILD)/eco/route.odb: $(BUILD)/route/route.odb $(call sha,flow/eco.tcl flow/port_clocks.tcl flow/report.tcl flow/load.tcl constraints/func.sdc) \
+# repair on the routed database with extracted wires, then the changed nets routed again
+$(BUILD)/eco/route.spef: $(BUILD)/route/route.odb $(call sha,flow/extract.tcl flow/load.tcl) $(SETTINGS)/eco+route.tcl
+	$(call logged,$(OPENROAD) flow/extract.tcl,$(BUILD)/eco/extract.log)
+
+$(BUILD)/eco/repair.odb: $(BUILD)/route/route.odb $(BUILD)/eco/route.spef \
+		$(call sha,flow/eco.tcl flow/port_clocks.tcl flow/report.tcl flow/load.tcl constraints/func.sdc) \
 		$(SETTINGS)/eco+route+cts+place+reports.tcl
-	$(call logged,env THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl,$(BUILD)/eco/eco.log)
+	$(call logged,$(OPENROAD) flow/eco.tcl,$(BUILD)/eco/eco.log)
+
+$(BUILD)/eco/route.odb: $(BUILD)/eco/repair.odb $(call sha,flow/eco_route.tcl flow/load.tcl) $(SETTINGS)/eco+route.tcl
+	$(call logged,env THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco_route.tcl,$(BUILD)/eco/eco_route.log)
 
 $(BUILD)/final/final.odb: $(BUILD)/eco/route.odb $(call sha,flow/finish.tcl flow/report.tcl flow/load.tcl flow/layout_image.py \
 		constraints/func.sdc) $(SETTINGS)/finish+reports.tcl

@@ -2,8 +2,8 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] port_clocks.tcl]
 
-# slew, setup and hold repair on the routed database, with the routed wires extracted, then the
-# changed nets routed again
+# slew, setup and hold repair on the routed database, with the routed wires extracted, and a
+# global route of the changed nets
 read_checkpoint $route_dir/route.odb $eco_corners
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -14,9 +14,6 @@ file mkdir $eco_dir
 
 set block [ord::get_db_block]
 # repair sees parasitics only as read from a SPEF, one corner at a time; the kit has one set of rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_dir/route.spef
 foreach corner $eco_corners {
   read_spef -corner $corner $eco_dir/route.spef
 }
@@ -29,6 +26,15 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 align_port_registers $eco_port_early_limit $eco_port_late_limit 1 $port_delay_cell 0 eco_port_clock_delay
+foreach corner $eco_corners {
+  set mean [mean_clock_arrival clk $corner]
+  set worst 0.0
+  foreach pin [port_register_clock_pins] {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set worst [expr {max($worst, abs([sta::time_sta_ui [dict get $arrivals clk $corner]] - $mean))}]
+  }
+  puts [format "port registers at %s: at most %.1f ps from the mean of %.1f ps" $corner $worst $mean]
+}
 set moved_clock_nets {}
 foreach net $::port_clock_nets {
   lappend moved_clock_nets [$net getName]
@@ -106,10 +112,8 @@ foreach inst $locked {
 }
 global_connect
 
-# The changed nets lose their wires, a full global route gives every net new guides, and the
-# detailed router keeps the wires that remain and routes the rest. The global router's slack
-# estimates reduce each extracted net anew, which kept it on one thread for over 45 minutes, so
-# it runs on placement estimates and without critical nets.
+# The changed nets lose their wires and get guides from a global route of their own. Nets that
+# keep their wires are left out of global routing, so they count as routed.
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -120,13 +124,18 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# the global router's slack estimates reduce each extracted net anew, which kept it on one thread
+# for over 45 minutes, so it runs on placement estimates and without critical nets
 estimate_parasitics -placement
 global_route -congestion_iterations 100 -critical_nets_percentage 0 -allow_congestion -verbose \
   -congestion_report_file $eco_dir/congestion.rpt
 
-detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter $droute_iterations -verbose 1
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+# the routed nets drop the guides that they kept from the route stage, so that track assignment
+# and the router's first passes work on the changed nets alone
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+  }
+}
+write_checkpoint $eco_dir repair
 
-write_checkpoint $eco_dir route
