@@ -206,3 +206,13 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 0 (router and deck)
      - 13,065 um2 of cells, 55.4%; SIGNOFF FAIL: clocks (port skew), slack (hold), electrical, rtl
      - ``r13_clean_run.rst``
+   * - r14
+     - 970acb9
+     - eco stage on r13's routed database, scratch: repair, then the first pass of the detailed route
+     - 
+     - 
+     - 
+     - 0 (changed nets)
+     - 2,708,313 after the first pass, from wires misread after extraction
+     - 
+     - ``r14_eco_route_trials.rst``
