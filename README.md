@@ -39,7 +39,7 @@ Timing figures rest on the abstract fakeram timing views, so paths through the m
 
 ## Open
 
-- Hold misses by up to 66.3 ps at FF, port registers sit up to 81.1 ps from the mean clock arrival at SS, and 22 data pins exceed the slew limit at SS (run r13). The eco stage (`flow/eco.tcl`, `make eco`) repairs all three on the routed and extracted database: in r13 it moved 718 late port registers up one tree level, repaired 887 hold endpoints with 852 cells (delay cells allowed) and routed the changed nets globally with no overflow. Its detailed route, which must keep every other wire, counted 1,070,864 violations in its first iteration and was stopped, so sign-off read the layout without the repair. Sign-off's earliest port register (`u_engine.u_sequencer.walk_rank[1]`, 81 ps early) is not among the registers that the flow's own search finds and aligns.
+- Hold misses by up to 66.3 ps at FF, port registers sit up to 81.1 ps from the mean clock arrival at SS, and 22 data pins exceed the slew limit at SS (run r13). The eco stage (`flow/eco.tcl`, `make eco`) repairs all three on the routed and extracted database. Its detailed route did not converge in r13, because extraction in the same session had stored every wire in a new order, which the detailed router misreads (run r14: 2.7 million violations after its first pass, and pins of untouched nets left unconnected). Extraction now runs in a session of its own (`flow/extract.tcl`), and the repair and the detailed route are separate steps. The earliest port register in r13's sign-off was the first flop of scan chain 13, and the flow's search for port registers now includes the scan inputs and the core reset (on r13's database the repair then held every port register within 37.0 ps of the mean at SS). The fixed stage has not yet routed a database.
 - The RTL check fails through registers that synthesis removes as constant, merges into table reads or leaves unnamed. A synthesis with `-keepdc`, `memory -nordff` and flop naming on the flat design passes it on a floorplan database (run r11), with 77,675 cells in place of 88,809. It is not adopted yet, because it changes the netlist from which the frozen outline was derived, and its timing was not measured.
 - Synthesis gives 88,809 cells against the requirements' estimate of about 50,000 (runs r01, r07).
 - Two mutants survive the bench: an inverted clock into one register-file entry's clock gate, and a read address that changes in idle cycles. As far as a reading of the RTL shows, neither changes a port or register value that the specification defines; both are listed, with that reasoning, in `doc/verification.rst`.
