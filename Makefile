@@ -130,12 +130,14 @@ $(BUILD)/final/handoff/$(DESIGN)_SS.lib: $(BUILD)/final/final.odb $(call sha,flo
 $(BUILD)/final/handoff/$(DESIGN)_FF.lib: $(BUILD)/final/handoff/$(DESIGN)_SS.lib
 	$(call logged,env CORNER=FF $(OPENROAD) flow/handoff.tcl,$(BUILD)/final/handoff/handoff_FF.log)
 
-# sign-off of the whole block, then the project's own scripts on the final views
+# sign-off of the whole block, then the project's own scripts on the final views; its checks run
+# side by side, SIGNOFF_JOBS at a time
 SIGNOFF_OUT := build/signoff/$(DESIGN)
+SIGNOFF_JOBS ?= $(THREADS)
 
 signoff: gds handoff
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

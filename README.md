@@ -58,7 +58,7 @@ It runs the reference model's tests, the four-state reset simulation, the projec
     make unit                                                 # the unit benches of each part
     make model                                                # the reference model's tests
 
-`THREADS` (default 8) sets the thread count of every tool but the detailed router, which takes `ROUTE_THREADS` (default 12). Stages are rebuilt when the content of their inputs changes. Results go to `build/`.
+`THREADS` (default 8) sets the thread count of every tool but the detailed router, which takes `ROUTE_THREADS` (default 12), and sign-off, which runs `SIGNOFF_JOBS` checks side by side (default `THREADS`). Stages are rebuilt when the content of their inputs changes. Results go to `build/`.
 
 ## Tools
 
