@@ -216,3 +216,13 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 2,708,313 after the first pass, from wires misread after extraction
      - 
      - ``r14_eco_route_trials.rst``
+   * - r15
+     - 7ccce96
+     - clean clone, clock tree to detailed route; eco stage routing when last recorded
+     - +32.9 (global route)
+     - 0
+     - -81.7 (global route, repaired at the eco stage)
+     - 0
+     - 0 (router, route stage)
+     - 
+     - ``r15_clean_run.rst``

@@ -41,3 +41,5 @@ On r13's database the repair, with the scan input registers now among the port r
    eco: 905 new or resized cells on 1906 nets
 
 Not run here: the detailed route of the fixed stage, which runs first in r15 on that run's own database.
+
+In r15 the fixed stage's detailed route counted 1,268 violations at 30% of its first pass, on that run's own database with 2,743 changed nets.

@@ -1,0 +1,39 @@
+r15: clean clone, from the clock tree to sign-off with the fixed eco stage
+=========================================================================
+
+Run r15 is ``make signoff`` in the clean clone of r13, brought to commit 7ccce96. The port-register search (commit 6f88dc2) is an input of the clock-tree stage, so make rebuilt the clock tree, global and detailed routing, and every later stage. Synthesis, floorplan, scan, power grid and placement had unchanged inputs and stayed as r13 built them. The clock tree and both routing stages ran at commit 6f88dc2, whose files for those stages equal those of 7ccce96.
+
+The tree now also aligns the first flop of each scan chain on ``clk`` and the core reset synchronizer. That took 118 clock delay buffers (85 early clock nets in the first round), and every port register sat within 16.0 ps of the mean arrival of 509.4 ps on placement estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - overflow or violations
+     - note
+   * - clock tree
+     - +84.4
+     - +3.3
+     - 
+     - placement estimates, SS and FF
+   * - global route
+     - +32.9
+     - -81.7
+     - 0 overflow
+     - hold is left to the eco stage
+   * - detailed route
+     - 
+     - 
+     - 16,405, 1,655, 789, 9, 1, 1, 0
+     - 2 h 18 min on 12 threads, peak 37.7 GB, 726,966 um of wire
+   * - eco repair
+     - 
+     - 
+     - 0 overflow on the changed nets
+     - 17 clock delay buffers, 512 port registers moved up one level, 16 slew repairs, 1,294 hold cells; 1,327 new or resized cells on 2,743 nets
+
+The eco stage, extracted in its own session as run r14 called for, held the port registers within 34.8 ps of the mean at SS, 32.4 ps at TT and 31.4 ps at FF (the flow's own measure on the extracted wires). Its detailed route read 21,436 guides, assigned tracks for 17,233 wires, and counted 0 violations at 20% and 1,268 at 30% of its first pass, where the r13 and r14 attempts had counted over a million.
+
+Not yet known when this record was written: the end of the eco stage's detailed route, the final database, GDS, hand-off views and the sign-off run. They follow in the same ``make signoff``.

@@ -2,7 +2,7 @@
 
 Tomball-SND is the uplink sounding separator and steering-angle compressor of a Wi-Fi 7 access point, built as one ASAP7 hard macro at 1.0 GHz. It takes the FFT's stream of one 80 MHz segment, separates eight spatial streams by accumulating the P-matrix inversion for every fourth tone in four 256x256 SRAMs, runs a Givens engine of one vectoring and two rotation CORDIC pipelines over each user's 4x2 channel block, and streams one 64-bit word of 802.11be MU codebook angles per user-tone to the MAC through a 1024-word FIFO of four 256x64 SRAMs. A 512-bit receive sample bus passes through with exactly two register stages. Software sets the stream-to-user map and starts a sounding over APB at 100 MHz.
 
-The design is not signed off. Run r13 took a clean checkout through synthesis, placement, the clock tree, global routing with no overflow and detailed routing with no violation, and ran the whole sign-off on that layout. Four checks fail. Hold misses by up to 66.3 ps at FF, port registers sit up to 81.1 ps from the mean clock arrival at SS, and 22 pins exceed the slew limit at SS. The eco stage repairs all three on the routed database, but its detailed route did not converge, so sign-off read the layout without that repair. The RTL-to-netlist register check fails through registers that synthesis removes or leaves unnamed; a synthesis that keeps them passes it in a trial (run r11) and is not yet adopted. `signoff/pending` lists each miss with its figure.
+The design is not signed off. Run r13 took a clean checkout through synthesis, placement, the clock tree, global routing with no overflow and detailed routing with no violation, and ran the whole sign-off on that layout. Four checks fail. Hold misses by up to 66.3 ps at FF, port registers sit up to 81.1 ps from the mean clock arrival at SS, and 22 pins exceed the slew limit at SS. The eco stage repairs all three on the routed database, but in r13 its detailed route did not converge, so sign-off read the layout without that repair. Run r14 found the cause (extraction in the same session reorders the wires, and the detailed router misreads them), and run r15 rebuilds the layout with that fix and a port-register search that now includes the scan inputs. The RTL-to-netlist register check fails through registers that synthesis removes or leaves unnamed; a synthesis that keeps them passes it in a trial (run r11) and is not yet adopted. `signoff/pending` lists each miss with its figure.
 
 ![Routed layout, cells coloured by unit](runs/r13_final.png)
 
