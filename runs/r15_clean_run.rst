@@ -36,4 +36,15 @@ The tree now also aligns the first flop of each scan chain on ``clk`` and the co
 
 The eco stage, extracted in its own session as run r14 called for, held the port registers within 34.8 ps of the mean at SS, 32.4 ps at TT and 31.4 ps at FF (the flow's own measure on the extracted wires). Its detailed route read 21,436 guides, assigned tracks for 17,233 wires, and counted 0 violations at 20% and 1,268 at 30% of its first pass, where the r13 and r14 attempts had counted over a million.
 
+The first pass ended after 49 minutes with 3,810 violations, most of them shorts and spacing on M2 to M6 between the new routes and the wires kept in place:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing      173    592      0     76      0    130      0     59      0     66      0      5
+   Short                0    379     19    283      4    260     21     72      4    210      0      0
+   eolKeepOut           0    276      0    171      0    213      0     53      0     75      0      0
+
+In its first three passes the router reroutes only the changed nets, and each pass visits the whole die, so the eco route costs about as much time as the route stage's own detailed route. From the fourth pass it may move any wire next to a violation.
+
 Not yet known when this record was written: the end of the eco stage's detailed route, the final database, GDS, hand-off views and the sign-off run. They follow in the same ``make signoff``.
