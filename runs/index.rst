@@ -218,7 +218,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - ``r14_eco_route_trials.rst``
    * - r15
      - 7ccce96
-     - clean clone, clock tree to detailed route; eco stage routing when last recorded
+     - clean clone, clock tree to detailed route; the eco route stopped in its third pass (DRT-1231)
      - +32.9 (global route)
      - 0
      - -81.7 (global route, repaired at the eco stage)

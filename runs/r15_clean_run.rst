@@ -47,4 +47,13 @@ The first pass ended after 49 minutes with 3,810 violations, most of them shorts
 
 In its first three passes the router reroutes only the changed nets, and each pass visits the whole die, so the eco route costs about as much time as the route stage's own detailed route. From the fourth pass it may move any wire next to a violation.
 
-Not yet known when this record was written: the end of the eco stage's detailed route, the final database, GDS, hand-off views and the sign-off run. They follow in the same ``make signoff``.
+The second pass counted 789 violations after another 50 minutes. The third stopped the router 13 minutes in, at 753 violations, on a pin of a net that the stage had not changed (a scan-enable net driven by a BUFx24):
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_engine.u_rotation_imaginary.g_iteration\[4\].stage_y\[13\]$_DFF_P_/SE does not have access point
+   make: *** [Makefile:114: build/tomball_snd/eco/route.odb] Error 1
+
+A check of the repair database in a separate session (``pin_access``, then every pin of a standard cell on a signal net) found a preferred access point on every pin, this one included, so a check ahead of the route would not have caught it. The stop leaves no routed eco database. Finish, GDS, hand-off and sign-off of r15 did not run, and sign-off's figures stay those of r13.
+
+Next: destroy the wires of that net too and route again from ``eco/repair.odb``, as for any net that the router stops on. Each attempt costs about two hours on this block, since the router's first three passes visit the whole die.
