@@ -112,8 +112,8 @@ foreach inst $locked {
 }
 global_connect
 
-# The changed nets lose their wires and get guides from a global route of their own. Nets that
-# keep their wires are left out of global routing, so they count as routed.
+# The changed nets lose their wires and get guides from a global route of their own. Every other
+# net keeps the guides of the route stage, which the eco route follows.
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -130,12 +130,5 @@ estimate_parasitics -placement
 global_route -congestion_iterations 100 -critical_nets_percentage 0 -allow_congestion -verbose \
   -congestion_report_file $eco_dir/congestion.rpt
 
-# the routed nets drop the guides that they kept from the route stage, so that track assignment
-# and the router's first passes work on the changed nets alone
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-  }
-}
 write_checkpoint $eco_dir repair
 
