@@ -53,7 +53,7 @@ define logged
 	@$(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
-.PHONY: synth floorplan scan pdn place cts global_route route eco final gds handoff signoff own-checks ci ci-flow model unit xreset checks-fail FORCE
+.PHONY: synth floorplan scan pdn place cts global_route route eco final gds handoff signoff own-checks ci ci-flow model unit survivors xreset checks-fail FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/synth.v
@@ -159,6 +159,10 @@ unit:
 	$(MAKE) -C tests/unit/engine
 	$(MAKE) -C tests/unit/front feedthrough ingest_store feedback
 	$(MAKE) -C tests/unit/apb
+
+# equivalence proofs of the two mutants that survive the bench
+survivors:
+	bash tests/formal/run.sh
 
 # four-state reset simulation
 xreset:

@@ -51,17 +51,44 @@ Every input changes on the falling clock edge, because inputs that change on the
 Mutant survivors
 ----------------
 
-The sign-off draw of 30 mutants over all modules and 20 in control logic leaves two survivors (commit bf63fef, 29 of 30 and 19 of 20 caught). As far as a reading of the RTL shows, neither changes a port or register value that the specification defines, so no test of the specification can catch them; no proof of that was run.
+The sign-off draw of 30 mutants over all modules and 20 in control logic leaves two survivors (commit bf63fef, 29 of 30 and 19 of 20 caught). Neither changes a port or register value that the specification defines in functional mode, and ``make survivors`` (``tests/formal/run.sh``) proves each equivalent to the original RTL in that mode.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - effect
+     - proof
    * - clock of register-file entry 42's clock gate inverted
-     - The entry stores on the falling edge the value it would store on the next rising edge. Every input of the entry comes from rising-edge registers, and a read of the entry in the half cycle between goes through the same-cycle bypass, which returns the same word. Only a half-cycle timing path differs, which timing sign-off judges.
+     - The entry stores on the falling edge the value it would store on the next rising edge. Every input of the entry comes from rising-edge registers, and a read of the entry in the half cycle between goes through the same-cycle bypass, which returns the same word.
+     - ``regfile_clock``: ``givens_regfile`` against its mutant, the four read ports compared while clk is low (as the next rising edge samples them)
    * - ``vector_go`` stuck at 1 on read ports 0 and 1 of the sequencer
-     - The two ports change address in idle cycles instead of holding it. They feed only the vectoring CORDIC, whose input register loads only when ``vector_go`` was set, so it loads the same words. Only the power saved by holding the address is lost.
+     - The two ports change address in idle cycles instead of holding it. They feed only the vectoring CORDIC, whose input register loads only when ``vector_go`` was set, so it loads the same words.
+     - ``sequencer_hold``: the sequencer, the register file and the vectoring CORDIC, wired as in ``givens_engine``, every output compared in every cycle
+
+Each proof is a miter of the original and the mutated copy, proved by k-induction in SymbiYosys (yices) with ``multiclock on``. One solver step is one edge of clk, so the latch of the clock-gate model and the flops behind it behave as in simulation. The miters register their free inputs on the rising edge, because every driver of these modules in the engine is a rising-edge flop. ``test_enable`` is tied low (functional mode). Both copies start from one arbitrary, equal state, and every flop of one copy is asserted equal to its twin in every later step, which makes both proofs inductive at depth 3. Entry 42 is compared only while clk is high, and ``read_addr[0]`` and ``read_addr[1]`` only while ``vector_valid`` is high, which is when the CORDIC's input register loads. The sequencer's schedule tables are mapped to logic (``memory_map -rom-only``), since k-induction treats a ROM's contents as free state.
+
+The second proof's cut is sound because the rest of the engine drives it only through ``write_data``, a free input of the miter, and reads it only through the compared outputs. ``read_data[0]``, ``read_data[1]`` and ``vector_magnitudes`` reach only the vectoring CORDIC, which lies inside the cut.
+
+The mutated copies are made by the script from the RTL. The script fails unless each survivor is proved by induction and each proof, run on a mutant that the bench catches, ends with a counterexample:
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - survivor
+     - caught mutant
+     - its result
+   * - ``regfile_clock``
+     - proved by k-induction, 101 s
+     - bit 18 of read port 0 inverted
+     - counterexample in step 1, read data differs
+   * - ``sequencer_hold``
+     - proved by k-induction, 467 s
+     - ``vector_next[6]`` stuck at 0 in the logic of ``vector_magnitudes`` (sign-off mutant 0)
+     - counterexample in step 2, ``vector_magnitudes`` differs after a magnitude step
+
+The caught mutant of ``sequencer_hold`` fails at the state comparison, a cycle before the CORDIC's input register would differ, so that miter's output comparison has not been seen to fail on its own. In shift mode (``test_enable`` high) the first survivor is not equivalent: every entry then loads in every cycle, and entry 42 of the mutant shows write port 0's word at the next rising edge. The specification defines no register value in shift mode.
 
 Unit benches
 ------------

@@ -42,7 +42,7 @@ Timing figures rest on the abstract fakeram timing views, so paths through the m
 - Hold misses by up to 66.3 ps at FF, port registers sit up to 81.1 ps from the mean clock arrival at SS, and 22 data pins exceed the slew limit at SS (run r13). The eco stage (`flow/eco.tcl`, `make eco`) repairs all three on the routed and extracted database. Its detailed route did not converge in r13, because extraction in the same session had stored every wire in a new order, which the detailed router misreads (run r14: 2.7 million violations after its first pass, and pins of untouched nets left unconnected). Extraction now runs in a session of its own (`flow/extract.tcl`), and the repair and the detailed route are separate steps. The earliest port register in r13's sign-off was the first flop of scan chain 13, and the flow's search for port registers now includes the scan inputs and the core reset (on r13's database the repair then held every port register within 37.0 ps of the mean at SS). In run r15 the fixed stage routed its 2,743 changed nets to 3,810 violations after the first pass and 789 after the second, against 2.7 million before, but the router stopped in its third pass at a pin without an access point on a net that the stage had not changed (DRT-1231), so r15 has no sign-off yet.
 - The RTL check fails through registers that synthesis removes as constant, merges into table reads or leaves unnamed. A synthesis with `-keepdc`, `memory -nordff` and flop naming on the flat design passes it on a floorplan database (run r11), with 77,675 cells in place of 88,809. It is not adopted yet, because it changes the netlist from which the frozen outline was derived, and its timing was not measured.
 - Synthesis gives 88,809 cells against the requirements' estimate of about 50,000 (runs r01, r07).
-- Two mutants survive the bench: an inverted clock into one register-file entry's clock gate, and a read address that changes in idle cycles. As far as a reading of the RTL shows, neither changes a port or register value that the specification defines; both are listed, with that reasoning, in `doc/verification.rst`.
+- Two mutants survive the bench: an inverted clock into one register-file entry's clock gate, and a read address that changes in idle cycles. `make survivors` proves each equivalent to the RTL in functional mode by k-induction (`tests/formal/`, `doc/verification.rst`), so no test of the specification can catch them.
 - The power and drop figures rest on the macro power that the requirements assume, and are estimates.
 
 ## Building and testing
@@ -57,6 +57,7 @@ It runs the reference model's tests, the four-state reset simulation, the projec
     make signoff                                              # everything, then the whole sign-off run
     make unit                                                 # the unit benches of each part
     make model                                                # the reference model's tests
+    make survivors                                            # equivalence proofs of the surviving mutants
 
 `THREADS` (default 8) sets the thread count of every tool but the detailed router, which takes `ROUTE_THREADS` (default 12), and sign-off, which runs `SIGNOFF_JOBS` checks side by side (default `THREADS`). Stages are rebuilt when the content of their inputs changes. Results go to `build/`.
 
