@@ -28,7 +28,24 @@ if {[llength $unguided]} {
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 
-filler_placement $fill_cells
+write_db $eco_dir/routed_unfilled.odb
+
+# slew repair may take buffers of the speed flavour, and each flavour needs fillers of its own
+# implant (DPL-0050)
+set flavours {}
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> vt] && $vt ni $flavours} {
+    lappend flavours $vt
+  }
+}
+set eco_fill_cells {}
+foreach vt $flavours {
+  foreach name $fill_cells {
+    regsub "_${vt_main}\$" $name _$vt name
+    lappend eco_fill_cells $name
+  }
+}
+filler_placement $eco_fill_cells
 global_connect
 check_placement -verbose
 
