@@ -226,3 +226,33 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 0 (router, route stage)
      - 
      - ``r15_clean_run.rst``
+   * - r16
+     - 12daaea
+     - clean clone, eco stage with every net routed again: the route converged to 0 violations, then filler placement stopped (DPL-0050) and the route was lost
+     - 
+     - 
+     - 
+     - 0 (changed nets)
+     - 0 (router, eco stage, not saved)
+     - 
+     - ``r16_eco_full_route.rst``
+   * - r17
+     - 7b27f0b
+     - scratch clone, the register-check synthesis of r11 through placement; flop names follow the flat nets, so the flow's name patterns miss 69 registers
+     - +82.0 (placement)
+     - 0
+     - +11.4 (placement)
+     - 
+     - 
+     - 24,695 (placement, core 246.240 x 190.080 um)
+     - ``r17_synthesis_trial.rst``
+   * - r18
+     - 7b27f0b
+     - scratch, r15's clock tree: hold repaired at global route, then a new global route; not adopted
+     - -35.7 (global route)
+     - -254.2
+     - -33.3 (global route)
+     - 0
+     - 
+     - 27,473 (global route)
+     - ``r18_hold_at_global_route.rst``
