@@ -22,7 +22,7 @@ The core is sized from the synthesized scan netlist, with each flop counted at t
    * - die, with a 2.16 um margin on each side
      - 255.312 x 196.560 um
 
-The core width is a whole number of 0.432 um steps and the height a whole number of 2.16 um steps, and 2.16 um is a whole number of rows (0.27 um), sites (0.054 um) and M4 and M5 tracks (0.048 um). The outline is fixed at RTL freeze.
+The core width is a whole number of 0.432 um steps and the height a whole number of 2.16 um steps, and 2.16 um is a whole number of rows (0.27 um), sites (0.054 um) and M4 and M5 tracks (0.048 um). The outline was fixed at RTL freeze, with the netlist that followed the store's registered write data (commit 7094277): a core of 252.720 x 194.400 um and a die of 257.040 x 198.720 um. ``flow/config.tcl`` holds it, and the floorplan stage prints the utilization that the current netlist gives in it (52.2% for the synthesis of run r20, which keeps every RTL register).
 
 Macros
 ------

@@ -84,6 +84,9 @@ set abc_load_ff 3.898
 # floorplan
 set utilization 0.52
 set aspect_ratio 1.3
+# outline fixed at RTL freeze
+set core_width 252.720
+set core_height 194.400
 # 2.16 um is a whole number of rows (0.27), sites (0.054) and M4/M5 tracks (0.048)
 set core_margin 2.16
 set grid_x 0.432

@@ -34,13 +34,16 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
+# The outline was derived at RTL freeze from 52% utilization of the scan netlist at 1.3 to 1,
+# and stays fixed since; the figure from this netlist is printed beside it.
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $grid_x) * $grid_x}]
-set core_height [expr {round($core_width / $aspect_ratio / $grid_y) * $grid_y}]
+set derived_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $grid_x) * $grid_x}]
+set derived_height [expr {round($derived_width / $aspect_ratio / $grid_y) * $grid_y}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: cells %.1f um2 with scan, macros %.1f um2, at %.0f%% a core of %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area [expr {$utilization * 100}] $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.1f um2 with scan, macros %.1f um2, %.1f%% of the frozen core of %.3f x %.3f um (die %.3f x %.3f um); %.0f%% would give %.3f x %.3f um" \
+  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  $core_width $core_height $die_width $die_height [expr {$utilization * 100}] $derived_width $derived_height]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -16,13 +16,32 @@ read_slang --threads $threads -D SYNTHESIS --keep-hierarchy --ignore-assertions 
 setattr -unset init
 hierarchy -check -top $top
 
-# generic synthesis, hierarchy kept so that each module maps on its own; no FSM recoding, so
-# every register keeps its name
-synth -top $top -nofsm -noabc -extra-map $adder_map -run begin:check
-opt -purge
+# Generic synthesis as its own steps. -keepdc keeps every register whose first value is
+# unknown, and -nordff merges no register into a table's read port, so every RTL register keeps a
+# named flop for the register check.
+yosys proc
+opt_expr -keepdc
+opt_clean
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap -nordff
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map $adder_map
+opt -fast -keepdc
+opt -purge -keepdc
 
-# flops keep the name of the register they hold
-splitnets
+# flops keep the name of the register they hold, module ports split so that a flop driving one
+# gets its bit's name too
+splitnets -ports A:top %n
 yosys rename -wire t:*DFF*
 
 # flops and gates

@@ -256,3 +256,23 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - 27,473 (global route)
      - ``r18_hold_at_global_route.rst``
+   * - r19
+     - 3f1fea3
+     - clean clone, the eco route of r16 again with fillers of both flavours; under way
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r16_eco_full_route.rst``
+   * - r20
+     - 486845b
+     - scratch clone, synthesis that keeps every register, through placement and the early sign-off; the rtl check passes on its floorplan database
+     - +133.2 (placement)
+     - 0
+     - +11.4 (placement)
+     - 
+     - 
+     - 25,979 (placement)
+     - ``r20_register_check_synthesis.rst``

@@ -6,7 +6,7 @@ The design is not signed off. Run r13 took a clean checkout through synthesis, p
 
 ![Routed layout, cells coloured by unit](runs/r13_final.png)
 
-RTL freeze: commit 8ce0e8e. One change followed it, with its reason in the commit: the channel store registers its sums ahead of the SRAM write (7094277), because the write data missed setup by 48 ps at global route (run r06). The outline that 52% utilization of the synthesized scan netlist gives at 1.3 to 1 is now a core of 252.720 x 194.400 um and a die of 257.040 x 198.720 um (250.992 x 192.240 um and 255.312 x 196.560 um before that change). Later RTL changes need a reason from a report, a review or a failing test, written in the commit.
+RTL freeze: commit 8ce0e8e. One change followed it, with its reason in the commit: the channel store registers its sums ahead of the SRAM write (7094277), because the write data missed setup by 48 ps at global route (run r06). The outline that 52% utilization of the synthesized scan netlist gives at 1.3 to 1 is now a core of 252.720 x 194.400 um and a die of 257.040 x 198.720 um (250.992 x 192.240 um and 255.312 x 196.560 um before that change). The flow holds that outline fixed. A synthesis change that keeps every RTL register for the register check (run r20) gives 52.2% utilization in it. Later RTL changes need a reason from a report, a review or a failing test, written in the commit.
 
 ## Targets and measured results
 
