@@ -2,7 +2,7 @@
 
 Tomball-SND is the uplink sounding separator and steering-angle compressor of a Wi-Fi 7 access point, built as one ASAP7 hard macro at 1.0 GHz. It takes the FFT's stream of one 80 MHz segment, separates eight spatial streams by accumulating the P-matrix inversion for every fourth tone in four 256x256 SRAMs, runs a Givens engine of one vectoring and two rotation CORDIC pipelines over each user's 4x2 channel block, and streams one 64-bit word of 802.11be MU codebook angles per user-tone to the MAC through a 1024-word FIFO of four 256x64 SRAMs. A 512-bit receive sample bus passes through with exactly two register stages. Software sets the stream-to-user map and starts a sounding over APB at 100 MHz.
 
-The design is not signed off. Run r13 took a clean checkout through synthesis, placement, the clock tree, global routing with no overflow and detailed routing with no violation, and ran the whole sign-off on that layout. Four checks fail. Hold misses by up to 66.3 ps at FF, port registers sit up to 81.1 ps from the mean clock arrival at SS, and 22 pins exceed the slew limit at SS. The eco stage repairs all three on the routed database, but in r13 its detailed route did not converge, so sign-off read the layout without that repair. Run r14 found the cause (extraction in the same session reorders the wires, and the detailed router misreads them), and run r15 rebuilt the layout with that fix and a port-register search that now includes the scan inputs, up to the eco stage's detailed route, which stopped in its third pass (DRT-1231). The RTL-to-netlist register check fails through registers that synthesis removes or leaves unnamed; a synthesis that keeps them passes it in a trial (run r11) and is not yet adopted. `signoff/pending` lists each miss with its figure.
+The design is not signed off. Run r13 took a clean checkout through synthesis, placement, the clock tree, global routing with no overflow and detailed routing with no violation, and ran the whole sign-off on that layout. Four checks fail. Hold misses by up to 66.3 ps at FF, port registers sit up to 81.1 ps from the mean clock arrival at SS, and 22 pins exceed the slew limit at SS. The eco stage repairs all three on the routed database, but its detailed route has not yet finished on this block. Run r14 found why the first attempts failed (extraction in the same session reorders the wires, and the detailed router misreads them). In run r15 a route that kept the unchanged wires stopped on a pin without an access point (DRT-1231), and in run r16 the eco stage routed the whole block again to no violation but lost the route to a filler stop (DPL-0050). Run r19 repeats that route with the fix. The RTL-to-netlist register check fails on r13's layout through registers that synthesis removed or left unnamed. The synthesis now in the flow keeps every register and passes that check on its floorplan database (run r20), and no layout of it is routed yet. `signoff/pending` lists each miss with its figure.
 
 ![Routed layout, cells coloured by unit](runs/r13_final.png)
 
@@ -39,9 +39,9 @@ Timing figures rest on the abstract fakeram timing views, so paths through the m
 
 ## Open
 
-- Hold misses by up to 66.3 ps at FF, port registers sit up to 81.1 ps from the mean clock arrival at SS, and 22 data pins exceed the slew limit at SS (run r13). The eco stage (`flow/eco.tcl`, `make eco`) repairs all three on the routed and extracted database. Its detailed route did not converge in r13, because extraction in the same session had stored every wire in a new order, which the detailed router misreads (run r14: 2.7 million violations after its first pass, and pins of untouched nets left unconnected). Extraction now runs in a session of its own (`flow/extract.tcl`), and the repair and the detailed route are separate steps. The earliest port register in r13's sign-off was the first flop of scan chain 13, and the flow's search for port registers now includes the scan inputs and the core reset (on r13's database the repair then held every port register within 37.0 ps of the mean at SS). In run r15 the fixed stage routed its 2,743 changed nets to 3,810 violations after the first pass and 789 after the second, against 2.7 million before, but the router stopped in its third pass at a pin without an access point on a net that the stage had not changed (DRT-1231), so r15 has no sign-off yet.
-- The RTL check fails through registers that synthesis removes as constant, merges into table reads or leaves unnamed. A synthesis with `-keepdc`, `memory -nordff` and flop naming on the flat design passes it on a floorplan database (run r11), with 77,675 cells in place of 88,809. It is not adopted yet, because it changes the netlist from which the frozen outline was derived, and its timing was not measured.
-- Synthesis gives 88,809 cells against the requirements' estimate of about 50,000 (runs r01, r07).
+- Hold misses by up to 66.3 ps at FF, port registers sit up to 81.1 ps from the mean clock arrival at SS, and 22 data pins exceed the slew limit at SS (run r13). The eco stage (`flow/eco.tcl`, `flow/eco_route.tcl`, `make eco`) repairs all three on the routed database, with parasitics extracted in a session of its own (`flow/extract.tcl`), since extraction reorders the wires and the detailed router misreads them (run r14). Its repair held every port register within 34.8 ps of the mean at SS and added 1,294 hold cells in runs r15 and r16. The eco route now routes the whole block again from the guides (2 h 46 min to no violation in r16, about as long as a route that keeps the unchanged wires), and places fillers of both flavours, since slew repair takes some SLVT buffers. Run r19 is that route again, and no sign-off of a repaired layout exists yet.
+- The RTL check fails on r13's layout through registers that synthesis removed as constant, merged into table reads or left unnamed. The synthesis in the flow since run r20 keeps them all (`-keepdc`, `memory -nomap -nordff`, module ports split ahead of flop naming) and passes the check on a floorplan database, with placement within 31 ps of the earlier netlist's. Its layout needs a whole run from synthesis.
+- Synthesis gives 88,809 cells (89,765 with the synthesis of run r20) against the requirements' estimate of about 50,000 (runs r01, r07).
 - Two mutants survive the bench: an inverted clock into one register-file entry's clock gate, and a read address that changes in idle cycles. `make survivors` proves each equivalent to the RTL in functional mode by k-induction (`tests/formal/`, `doc/verification.rst`), so no test of the specification can catch them.
 - The power and drop figures rest on the macro power that the requirements assume, and are estimates.
 
