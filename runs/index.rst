@@ -258,14 +258,14 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - ``r18_hold_at_global_route.rst``
    * - r19
      - 3f1fea3
-     - clean clone, the eco route of r16 again with fillers of both flavours; under way
+     - clean clone, the eco route of r16 again with fillers of both flavours: routed, finished and streamed; sign-off under way
+     - -112.3 (final, SS, the finish stage's report)
+     - -5,318.3
+     - -26.2 (SS)
      - 
+     - 0 (router, eco stage)
      - 
-     - 
-     - 
-     - 
-     - 
-     - ``r16_eco_full_route.rst``
+     - ``r19_eco_route.rst``
    * - r20
      - 486845b
      - scratch clone, synthesis that keeps every register, through placement and the early sign-off; the rtl check passes on its floorplan database
