@@ -68,6 +68,14 @@ while {$again} {
   }
 }
 puts "eco: $removed buffers without a load removed"
+
+# Without an estimate, a net that repair creates has no parasitics at all, and in run r19 hold
+# cells that looked free drove 20 fF at a 286 ps slew once routed (setup -112 ps). The placement
+# estimate serves the new nets; the SPEF, read again on top, keeps every routed net as extracted.
+estimate_parasitics -placement
+foreach corner $eco_corners {
+  read_spef -corner $corner $eco_dir/route.spef
+}
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 

@@ -258,13 +258,13 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - ``r18_hold_at_global_route.rst``
    * - r19
      - 3f1fea3
-     - clean clone, the eco route of r16 again with fillers of both flavours: routed, finished and streamed; sign-off under way
-     - -112.3 (final, SS, the finish stage's report)
-     - -5,318.3
-     - -26.2 (SS)
+     - clean clone, the eco route of r16 again with fillers of both flavours, then GDS, hand-off, the whole sign-off and the own checks: setup fails at SS on the eco's hold cells, hold and port skew pass
+     - -112.3 (sign-off, SS)
+     - -5,358
+     - +7.0 (sign-off, FF)
      - 
-     - 0 (router, eco stage)
-     - 
+     - 0 (router, eco stage; DRC 0)
+     - 27,159 (cells 13,178, macros 13,981)
      - ``r19_eco_route.rst``
    * - r20
      - 486845b
