@@ -145,4 +145,4 @@ Two steps follow, ahead of timing repair. The registers behind each interface ar
 Repair on the routed database
 -----------------------------
 
-Hold is repaired last, on the routed database, because placement estimates miss the extracted wires by tens of picoseconds at FF. The routed database is extracted in a session of its own and written as a SPEF, which the eco stage reads for SS, TT and FF, since the resizer takes parasitics only from a SPEF. Extraction orders every wire of the database anew, and the detailed router misreads wires in that order, so the database that the eco stage edits must never be extracted. The stage aligns the port registers once more, then repairs slew, setup with a 10 ps margin and hold with a 10 ps margin at every corner. The kit's delay cells (HB1xp67 to HB4xp67) are allowed for hold, although the platform bars every ``*xp*`` cell, because buffers alone crowded the west feedthrough strip beyond what global routing could route. Only the new and resized cells move in legalization. The nets on their pins lose their wires and get guides from a global route of their own, run on placement estimates and without critical nets. Every other net keeps the guides of the route stage. The eco route then removes every signal wire and routes the whole block again from those guides. A route that kept the unchanged wires would touch only the changed nets in its first passes, but each of those passes still visits the whole die, and on this block the router stopped in its third pass on a pin of an unchanged net that it found without an access point (run r15), so keeping the wires saved no time and did not finish.
+Hold is repaired last, on the routed database, because placement estimates miss the extracted wires by tens of picoseconds at FF. The routed database is extracted in a session of its own and written as a SPEF, which the eco stage reads for SS, TT and FF, since the resizer takes parasitics only from a SPEF. Extraction orders every wire of the database anew, and the detailed router misreads wires in that order, so the database that the eco stage edits must never be extracted. The stage aligns the port registers once more, then repairs slew, setup with a 10 ps margin and hold with a 10 ps margin at every corner. Ahead of the repairs every net is estimated from placement and the SPEF is read again on top, so routed nets keep their extracted values and the nets that the repairs create get a wire estimate. Without that estimate, hold cells were timed as if they drove bare pins, and once routed they cost 112 ps of setup at SS (run r19). The kit's delay cells (HB1xp67 to HB4xp67) are allowed for hold, although the platform bars every ``*xp*`` cell, because buffers alone crowded the west feedthrough strip beyond what global routing could route. Only the new and resized cells move in legalization. The nets on their pins lose their wires and get guides from a global route of their own, run on placement estimates and without critical nets. Every other net keeps the guides of the route stage. The eco route then removes every signal wire and routes the whole block again from those guides. A route that kept the unchanged wires would touch only the changed nets in its first passes, but each of those passes still visits the whole die, and on this block the router stopped in its third pass on a pin of an unchanged net that it found without an access point (run r15), so keeping the wires saved no time and did not finish.
