@@ -136,7 +136,7 @@ Clock tree
 
 The builder can cluster registers from both sides of a macro into one leaf, whose long wire then gives a slow clock edge. A leaf whose registers spread over more than 25 um is therefore cut at the widest gap between them, and the far part gets a buffer of the same size, fed from the net that feeds the leaf's own driver.
 
-The builder leaves the ungated registers about 100 ps ahead of the gated branches. Each leaf net more than 15 ps below the registers' mean arrival at SS therefore gets delay buffers ahead of its driver, one for about every 30 ps, and each leaf more than 30 ps above the mean moves its driver up one level, until every leaf is within those limits or six rounds have passed.
+The builder leaves the ungated registers about 100 ps ahead of the gated branches. Each leaf net more than 15 ps below the registers' mean arrival at SS therefore gets delay buffers ahead of its driver, one for about every 30 ps, and each leaf more than 30 ps above the mean moves its driver up one level, until every leaf is within those limits or six rounds have passed. A leaf driver moved up to a clock gate loads the gate, and every gate is an ICGx1 from synthesis, which the repair commands leave alone. After this balancing, each gate is therefore sized from ICGx1 up to ICGx5 until its output slew at SS is at most 60 ps, and the leaves are balanced again. Without that step a register-file entry's gate drove eight buffers at 400 ps of slew, and the leaves ranged from 455 to 649 ps. With it they range from 465 to 510 ps.
 
 The macros hold their inputs for 50 ps and launch their read data 218 ps after the clock, so they are clocked about 100 ps (SS) ahead of the registers' mean. Each macro gets a clock buffer of its own beside its clock pin, fed from the ungated tree net whose arrival is nearest to the mean less 100 ps, with 0.5 ps for each micron of wire to it counted against the net. Their write data and addresses come straight from registers, so the lead costs no setup that matters.
 

@@ -150,6 +150,9 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
+# clock gates from the smallest size up, until the gated clock's slew at SS is within the limit (ps)
+set clock_gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set clock_gate_slew_limit 60
 # leaf nets within these limits (ps, SS) of the registers' mean arrival; a delay buffer adds about a step
 set leaf_early_limit 15
 set leaf_late_limit 30

@@ -35,6 +35,29 @@ split_wide_leaves $leaf_span_limit $leaf_rounds
 # leaves to the registers' mean arrival, ahead of the SRAM taps
 balance_clock_leaves clk SS $leaf_early_limit $leaf_late_limit $leaf_delay_step $leaf_rounds $leaf_delay_cell
 
+# Synthesis maps every clock gate to ICGx1, and repair leaves clock gates alone. Once the balancing
+# had moved late leaf drivers up to a gate, an ICGx1 drove up to eight buffers at 400 ps of slew, and
+# its registers sat up to 180 ps after the mean arrival (run r21). Each gate is sized for its load,
+# and the leaves are balanced again.
+estimate_parasitics -placement
+set resized_gates 0
+foreach inst [$block getInsts] {
+  if {![regexp {^ICGx1_} [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  foreach size $clock_gate_sizes {
+    set master ${size}_ASAP7_75t_$vt_main
+    if {[get_property [get_cells $name] ref_name] ne $master} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    }
+    if {[get_property [get_pins $name/GCLK] slew_max] <= $clock_gate_slew_limit} break
+  }
+  if {$size ne [lindex $clock_gate_sizes 0]} {
+    incr resized_gates
+  }
+}
+puts "clock gates: $resized_gates resized"
+balance_clock_leaves clk SS $leaf_early_limit $leaf_late_limit $leaf_delay_step $leaf_rounds $leaf_delay_cell
+
 # Each SRAM takes its clock from the ungated tree net whose arrival is nearest to the registers'
 # mean less the lead, weighed against the wire to it. The macros hold their inputs for 50 ps, and
 # a lead of about that much at FF spares the hold buffers on the 2,100 SRAM inputs; their write

@@ -276,3 +276,23 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - 25,979 (placement)
      - ``r20_register_check_synthesis.rst``
+   * - r21
+     - 47298fe
+     - clean clone on a new machine, ``make signoff`` from an empty build folder; global route reached, detailed route running
+     - -30.4 (global route)
+     - -157.2
+     - -78.6 (global route, repaired at the eco stage)
+     - 0
+     - 
+     - 27,478 (global route)
+     - 
+   * - r22
+     - 47298fe, with the clock gates sized
+     - scratch clone, r21's placement through the clock tree and global route with each clock gate sized for its load; adopted
+     - +28.4 (global route)
+     - 0
+     - -56.0 (global route, repaired at the eco stage)
+     - 0
+     - 
+     - 27,278 (global route)
+     - ``r22_clock_gate_sizing.rst``
