@@ -98,7 +98,7 @@ $(BUILD)/route/global_route.odb: $(BUILD)/cts/cts.odb $(call sha,flow/global_rou
 		constraints/func.sdc) $(SETTINGS)/route+cts+place+reports.tcl
 	$(call logged,$(OPENROAD) flow/global_route.tcl,$(BUILD)/route/global_route.log)
 
-$(BUILD)/route/route.odb: $(BUILD)/route/global_route.odb $(call sha,flow/route.tcl flow/load.tcl) $(SETTINGS)/route.tcl
+$(BUILD)/route/route.odb: $(BUILD)/route/global_route.odb $(call sha,flow/route.tcl flow/fill.tcl flow/load.tcl) $(SETTINGS)/route.tcl
 	$(call logged,env THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl,$(BUILD)/route/route.log)
 
 # repair on the routed database with extracted wires, then the changed nets routed again
@@ -110,7 +110,7 @@ $(BUILD)/eco/repair.odb: $(BUILD)/route/route.odb $(BUILD)/eco/route.spef \
 		$(SETTINGS)/eco+route+cts+place+reports.tcl
 	$(call logged,$(OPENROAD) flow/eco.tcl,$(BUILD)/eco/eco.log)
 
-$(BUILD)/eco/route.odb: $(BUILD)/eco/repair.odb $(call sha,flow/eco_route.tcl flow/load.tcl) $(SETTINGS)/eco+route.tcl
+$(BUILD)/eco/route.odb: $(BUILD)/eco/repair.odb $(call sha,flow/eco_route.tcl flow/fill.tcl flow/load.tcl) $(SETTINGS)/eco+route.tcl
 	$(call logged,env THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco_route.tcl,$(BUILD)/eco/eco_route.log)
 
 $(BUILD)/final/final.odb: $(BUILD)/eco/route.odb $(call sha,flow/finish.tcl flow/report.tcl flow/load.tcl flow/layout_image.py \

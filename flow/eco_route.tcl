@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] fill.tcl]
 
 read_db $eco_dir/repair.odb
 set block [ord::get_db_block]
@@ -30,22 +31,7 @@ detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter $droute_itera
 
 write_db $eco_dir/routed_unfilled.odb
 
-# slew repair may take buffers of the speed flavour, and each flavour needs fillers of its own
-# implant (DPL-0050)
-set flavours {}
-foreach inst [$block getInsts] {
-  if {[regexp {_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> vt] && $vt ni $flavours} {
-    lappend flavours $vt
-  }
-}
-set eco_fill_cells {}
-foreach vt $flavours {
-  foreach name $fill_cells {
-    regsub "_${vt_main}\$" $name _$vt name
-    lappend eco_fill_cells $name
-  }
-}
-filler_placement $eco_fill_cells
+place_fillers
 global_connect
 check_placement -verbose
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] fill.tcl]
 
 read_checkpoint $route_dir/global_route.odb $route_corners
 read_guides $route_dir/global_route.guide
@@ -8,8 +9,11 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 detailed_route -output_drc $route_dir/route_drc.rpt \
   -droute_end_iter $droute_iterations -verbose 1
 
+# the route is kept ahead of fill, which once stopped on a flavour without fillers (run r21)
+write_db $route_dir/routed_unfilled.odb
+
 # fill every row that the cells leave free
-filler_placement $fill_cells
+place_fillers
 global_connect
 check_placement -verbose
 
