@@ -278,14 +278,14 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - ``r20_register_check_synthesis.rst``
    * - r21
      - 47298fe
-     - clean clone on a new machine, ``make signoff`` from an empty build folder; global route reached, detailed route running
+     - clean clone on a new machine, ``make signoff`` from an empty build folder; the detailed route converged, then fill stopped (DPL-0050) and the route was lost
      - -30.4 (global route)
      - -157.2
      - -78.6 (global route, repaired at the eco stage)
      - 0
-     - 
+     - 0 (router, route stage, not saved)
      - 27,478 (global route)
-     - 
+     - ``r21_clean_machine.rst``
    * - r22
      - 47298fe, with the clock gates sized
      - scratch clone, r21's placement through the clock tree and global route with each clock gate sized for its load; adopted
@@ -296,3 +296,13 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - 27,278 (global route)
      - ``r22_clock_gate_sizing.rst``
+   * - r23
+     - d0aa2ca
+     - r21's clone, ``make signoff`` again from the clock tree with the clock gates sized and the fill fixed; running
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
