@@ -1,7 +1,7 @@
 r21: ``make signoff`` on a new machine, stopped at the route stage's fill
 =========================================================================
 
-Run r21 is ``make signoff`` in a fresh clone of commit 47298fe with an empty build folder, on a machine that held no earlier build (8 threads, 12 for the detailed route, 14 sign-off jobs). It is the first run of the synthesis that keeps every register (run r20) past placement. Beside it, ``.ci/run`` passed in a second clone with an empty home folder on 6 threads, in 35 minutes.
+Run r21 is ``make signoff`` in a fresh clone of commit 47298fe with an empty build folder, on a machine that held no earlier build (8 threads, 12 for the detailed route, 14 sign-off jobs). It is the first run of the synthesis that keeps every register (run r20) past placement. Beside it, ``.ci/run`` passed in a second clone with an empty home folder on 6 threads, in 25 minutes.
 
 Synthesis gave 89,765 cells and 10,694 flops, as in r20. Placement took 16 minutes from the start and matched r20 (setup +133.2 ps at SS, 52.9% utilization).
 
