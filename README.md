@@ -4,6 +4,8 @@ Tomball-SND is the uplink sounding separator and steering-angle compressor of a 
 
 The design is not signed off. Run r19 took a clean clone through the eco stage, whose repair and route of the whole block ran on the routed layout of r15, and then through finish, GDS, hand-off, the whole sign-off run and the project's own checks, which all passed. Sign-off passes 24 checks, hold and the port registers' skew among them. Setup misses by 112.3 ps at SS on the channel store's fetch-select paths, where the eco stage's hold cells drive their routed wires slowly, and 13 pins exceed the slew limit at SS. The eco stage now estimates the wires of the nets that it creates, which it did not before, and that change has not been routed yet. The RTL-to-netlist register check fails through registers that synthesis removed or left unnamed. The synthesis now in the flow keeps every register and passes that check on its floorplan database (run r20), and no layout of it is routed yet. `signoff/pending` lists each miss with its figure.
 
+Run r21 repeated `make signoff` on a new machine from an empty build folder. Its detailed route converged, and the fill that follows it then stopped on a flavour without fillers, which is now fixed. Run r23 repeats that run from the clock tree, with the clock gates sized for their load (run r22), and has not yet reached sign-off.
+
 ![Routed layout, cells coloured by unit](runs/r19_final.png)
 
 RTL freeze: commit 8ce0e8e. One change followed it, with its reason in the commit: the channel store registers its sums ahead of the SRAM write (7094277), because the write data missed setup by 48 ps at global route (run r06). The outline that 52% utilization of the synthesized scan netlist gives at 1.3 to 1 is now a core of 252.720 x 194.400 um and a die of 257.040 x 198.720 um (250.992 x 192.240 um and 255.312 x 196.560 um before that change). The flow holds that outline fixed. A synthesis change that keeps every RTL register for the register check (run r20) gives 52.2% utilization in it. Later RTL changes need a reason from a report, a review or a failing test, written in the commit.
