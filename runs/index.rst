@@ -298,11 +298,11 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - ``r22_clock_gate_sizing.rst``
    * - r23
      - d0aa2ca
-     - r21's clone, ``make signoff`` again from the clock tree with the clock gates sized and the fill fixed; running
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - r21's clone, ``make signoff`` again from the clock tree with the clock gates sized and the fill fixed; the route stage converged and was filled, the eco stage was running when the session ended
+     - +28.4 (global route)
+     - 0
+     - -56.0 (global route, repaired at the eco stage)
+     - 0
+     - 0 (router, route stage)
+     - 27,278 (global route)
+     - ``r23_clock_gates_routed.rst``
