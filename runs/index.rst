@@ -298,7 +298,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - ``r22_clock_gate_sizing.rst``
    * - r23
      - d0aa2ca
-     - r21's clone, ``make signoff`` again from the clock tree with the clock gates sized and the fill fixed; the route stage converged and was filled, the eco stage was running when the session ended
+     - r21's clone, ``make signoff`` again from the clock tree with the clock gates sized and the fill fixed; the route stage converged and was filled, the eco stage repaired 554 hold endpoints with 110 cells and no setup repair, and the eco route was running when the session ended
      - +28.4 (global route)
      - 0
      - -56.0 (global route, repaired at the eco stage)

@@ -4,7 +4,7 @@ Tomball-SND is the uplink sounding separator and steering-angle compressor of a 
 
 The design is not signed off. Run r19 took a clean clone through the eco stage, whose repair and route of the whole block ran on the routed layout of r15, and then through finish, GDS, hand-off, the whole sign-off run and the project's own checks, which all passed. Sign-off passes 24 checks, hold and the port registers' skew among them. Setup misses by 112.3 ps at SS on the channel store's fetch-select paths, where the eco stage's hold cells drive their routed wires slowly, and 13 pins exceed the slew limit at SS. The eco stage now estimates the wires of the nets that it creates, which it did not before, and that change has not been routed yet. The RTL-to-netlist register check fails through registers that synthesis removed or left unnamed. The synthesis now in the flow keeps every register and passes that check on its floorplan database (run r20), and no layout of it is routed yet. `signoff/pending` lists each miss with its figure.
 
-Run r21 repeated `make signoff` on a new machine from an empty build folder. Its detailed route converged, and the fill that follows it then stopped on a flavour without fillers, which is now fixed. Run r23 repeats that run from the clock tree, with the clock gates sized for their load (run r22). Its route stage converged to 0 violations and was filled, and it has not yet reached the eco route or sign-off.
+Run r21 repeated `make signoff` on a new machine from an empty build folder. Its detailed route converged, and the fill that follows it then stopped on a flavour without fillers, which is now fixed. Run r23 repeats that run from the clock tree, with the clock gates sized for their load (run r22). Its route stage converged to 0 violations and was filled. On the extracted wires the eco stage found no setup miss at a 10 ps margin and repaired hold at 554 endpoints (worst -22.7 ps) with 110 cells, against 852 cells on r13's layout. Its eco route, GDS and sign-off have not run to the end yet.
 
 ![Routed layout, cells coloured by unit](runs/r19_final.png)
 
