@@ -44,7 +44,7 @@ Timing figures rest on the abstract fakeram timing views, so paths through the m
 
 - Setup misses by up to 112.3 ps at SS and 13 pins exceed the slew limit at SS (run r19), on cells that the eco stage's hold repair put on the channel store's fetch-select net. The repair read parasitics only from the route stage's SPEF, so the nets it created had none. It now estimates those nets from placement and keeps the SPEF for every routed net, and on r15's database its own timing then met setup (+3.8 ps) and hold (+10.1 ps) at SS. That repair has not been routed. Each eco route of the whole block takes about 2 h 35 min on 12 threads (runs r16, r19).
 - The RTL check fails on the layouts of r13 and r19 through registers that synthesis removed as constant, merged into table reads or left unnamed. The synthesis in the flow since run r20 keeps them all (`-keepdc`, `memory -nomap -nordff`, module ports split ahead of flop naming) and passes the check on a floorplan database, with placement within 31 ps of the earlier netlist's. Its layout needs a whole run from synthesis.
-- The clock-tree stage now sizes each clock gate for its load and balances the leaves again (run r22). At global route that took setup at SS from -30.4 to +28.4 ps and the register-file read from +31.3 to +107.1 ps, with 2,936 fewer hold buffers. It has not been routed in detail.
+- The clock-tree stage now sizes each clock gate for its load and balances the leaves again (run r22). At global route that took setup at SS from -30.4 to +28.4 ps and the register-file read from +31.3 to +107.1 ps, with 2,936 fewer hold buffers. Run r23 routed it, and its eco route, GDS and sign-off have not run to the end yet.
 - Synthesis gives 88,809 cells (89,765 with the synthesis of run r20) against the requirements' estimate of about 50,000 (runs r01, r07).
 - Two mutants survive the bench: an inverted clock into one register-file entry's clock gate, and a read address that changes in idle cycles. `make survivors` proves each equivalent to the RTL in functional mode by k-induction (`tests/formal/`, `doc/verification.rst`), so no test of the specification can catch them.
 - The power and drop figures rest on the macro power that the requirements assume, and are estimates.
