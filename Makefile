@@ -21,7 +21,7 @@ define split_settings
 import re, sys
 keep = True
 for line in sys.stdin:
-    header = re.match(r"# (synth|floorplan|scan|pdn|place|cts|route|finish|eco|reports)$$", line)
+    header = re.match(r"# (synth|floorplan|scan|pdn|place|cts|route|eco|swap|finish|reports)$$", line)
     if header:
         keep = header.group(1) in sys.argv[1:]
     if keep:
@@ -64,7 +64,7 @@ place: $(BUILD)/place/place.odb
 cts: $(BUILD)/cts/cts.odb
 global_route: $(BUILD)/route/global_route.odb
 route: $(BUILD)/route/route.odb
-eco: $(BUILD)/eco/route.odb
+eco: $(BUILD)/eco/swap.odb
 final: $(BUILD)/final/final.odb
 gds: $(BUILD)/final/final.gds
 
@@ -113,7 +113,15 @@ $(BUILD)/eco/repair.odb: $(BUILD)/route/route.odb $(BUILD)/eco/route.spef \
 $(BUILD)/eco/route.odb: $(BUILD)/eco/repair.odb $(call sha,flow/eco_route.tcl flow/fill.tcl flow/load.tcl) $(SETTINGS)/eco+route.tcl
 	$(call logged,env THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco_route.tcl,$(BUILD)/eco/eco_route.log)
 
-$(BUILD)/final/final.odb: $(BUILD)/eco/route.odb $(call sha,flow/finish.tcl flow/report.tcl flow/load.tcl flow/layout_image.py \
+# the last setup and slew misses, by swaps that keep every wire
+$(BUILD)/eco/swap.spef: $(BUILD)/eco/route.odb $(call sha,flow/swap_extract.tcl flow/load.tcl) $(SETTINGS)/swap+eco.tcl
+	$(call logged,$(OPENROAD) flow/swap_extract.tcl,$(BUILD)/eco/swap_extract.log)
+
+$(BUILD)/eco/swap.odb: $(BUILD)/eco/route.odb $(BUILD)/eco/swap.spef \
+		$(call sha,flow/eco_swap.tcl flow/load.tcl constraints/func.sdc) $(SETTINGS)/swap+eco.tcl
+	$(call logged,$(OPENROAD) flow/eco_swap.tcl,$(BUILD)/eco/eco_swap.log)
+
+$(BUILD)/final/final.odb: $(BUILD)/eco/swap.odb $(call sha,flow/finish.tcl flow/report.tcl flow/load.tcl flow/layout_image.py \
 		constraints/func.sdc) $(SETTINGS)/finish+reports.tcl
 	$(call logged,$(OPENROAD) flow/finish.tcl,$(BUILD)/final/finish.log)
 

@@ -189,6 +189,17 @@ set eco_port_early_limit 30
 set eco_port_late_limit 35
 set eco_hold_margin 10
 
+# swap
+# same-footprint swaps to the speed flavour on the routed block, until setup and slew clear these
+# margins (ps) with hold through each swapped cell above its own
+set swap_corners {SS TT FF}
+set swap_setup_margin 10
+set swap_slew_limit 320
+set swap_slew_margin 15
+set swap_hold_margin 10
+set swap_rounds 4
+set swap_excluded_masters {DFF* SDF* ICG* DHL* DLL* TAP* FILLER* DECAP* TIE*}
+
 # finish
 set final_dir $build_dir/final
 set finish_corners {SS}

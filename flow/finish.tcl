@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] report.tcl]
 
-read_checkpoint $eco_dir/route.odb $finish_corners
+read_checkpoint $eco_dir/swap.odb $finish_corners
 set ::clock_tree_built 1
 file mkdir $final_dir
 
@@ -13,12 +13,14 @@ write_def $final_dir/final.def
 
 # placement legality, and timing with parasitics extracted from the routed wires
 tee -file $final_dir/placement_check.txt { check_placement -verbose }
-read_sdc $sdc_func
-set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final_dir/final.spef
 read_spef $final_dir/final.spef
+
+# read after the wires, since the port budgets count from the mean clock arrival as timed at reading
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
 report_stage $final_dir "final, [join $finish_corners], functional mode, extracted parasitics" 0
 
 # layout picture
