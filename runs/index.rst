@@ -298,11 +298,11 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - ``r22_clock_gate_sizing.rst``
    * - r23
      - d0aa2ca
-     - r21's clone, ``make signoff`` again from the clock tree with the clock gates sized and the fill fixed; the route stage converged and was filled, the eco stage repaired 554 hold endpoints with 110 cells and no setup repair, and the eco route was running when the session ended
-     - +28.4 (global route)
+     - r21's clone, ``make signoff`` again from the clock tree with the clock gates sized and the fill fixed, through GDS, hand-off, the whole sign-off and the own checks; the register check passes, setup misses by 5.3 ps at SS on three feedthrough inputs and four pins exceed the slew limit at SS
+     - -5.3 (sign-off, SS)
+     - -6.8
+     - +7.3 (sign-off, FF)
      - 0
-     - -56.0 (global route, repaired at the eco stage)
-     - 0
-     - 0 (router, route stage)
-     - 27,278 (global route)
+     - 0 (router, eco stage; DRC 0)
+     - 27,140 (cells 13,159, macros 13,981)
      - ``r23_clock_gates_routed.rst``

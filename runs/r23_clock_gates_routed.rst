@@ -53,4 +53,66 @@ The eco stage read the route's extracted wires at SS, TT and FF. It moved 369 po
      - 871, 1,851
      - 574, 1,227
 
-These figures are the eco stage's own timing, on the route's SPEF with placement estimates for the nets it creates. The eco route started and was still running when the session ended, so r23 has no GDS or sign-off yet. Make resumes it from the eco route, the last stage that had not finished.
+These figures are the eco stage's own timing, on the route's SPEF with placement estimates for the nets it creates.
+
+Eco route and sign-off
+----------------------
+
+The eco route was stopped with its session and started again by make from the eco repair, which it had not replaced. It converged in its seventh pass, in 2 h 46 min at a peak of 37.3 GB, to 746,679 um of wire and 964,985 vias, and placed 136,585 fillers:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 16525.
+   [INFO DRT-0199]   Number of violations = 1707.
+   [INFO DRT-0199]   Number of violations = 1057.
+   [INFO DRT-0199]   Number of violations = 16.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The sign-off ran every group on 14 jobs in 34 minutes:
+
+.. code-block:: text
+
+   FAIL  rtl          6 of 7 items passed, 368 s
+           fail pending/registers: nothing fails under the pending row tomball_snd:rtl:registers: remove the row
+   OPEN  electrical   11 of 13 items passed, 400 s
+           fail slew/func/SS: 4 pins over; worst place8942/A 0.3389 ns (at most 0.32), place8138/A 0.3301 ns (at most 0.32)
+   OPEN  slack        35 of 36 items passed, 407 s
+           fail setup/func/SS: -0.0053 ns (at least 0), ft_in_data[402] to u_feedthrough.stage1_data[402]$_DFF_P_/D; 3 of 22929 endpoints miss, by 0.006798 ns in all
+   FAIL  record       14 of 16 items passed, 0 s
+           fail setup_slack_ns: -0.0053, recorded as -0.11231 (within 0.02)
+           fail wire_length_um: 7.4668e+05, recorded as 7.2744e+05 (within 1.45e+04)
+   SIGNOFF FAIL tomball_snd (not signed off): 25 passed; failed: rtl, record; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The RTL-to-netlist register check passed on this layout of the synthesis that keeps every register, so only its pending row failed. The record failed on r19's figures, and ``signoff run --only slack,routing --record`` then wrote r23's. The project's own checks all passed: 16 chains of 10,694 flops shift, no control output is unknown after reset, 513 feedthrough bits pass two registers each, and 25 of 103,543 cells are SLVT.
+
+The three setup misses are feedthrough inputs, each behind a chain of ten or eleven hold cells (258 ps on ``ft_in_data[402]``). Sign-off counts the input budget from a mean clock arrival of 528.4 ps. The eco stage and the finish stage read the constraints before the wires, which put that mean at 514.3 ps, so the finish stage's report read +8.9 ps on the same path, with the same cell delays. Each of the four slew pins is the far end of a wire of 35 to 45 fF, up to 150 um long, from a placement buffer. Hold at FF through the failing inputs was 69 ps, so the chains had room.
+
+.. list-table:: Sign-off at SS, r19 against r23
+   :header-rows: 1
+
+   * - figure
+     - r19
+     - r23
+   * - setup WNS, endpoints missing
+     - -112.3 ps, 90
+     - -5.3 ps, 3
+   * - hold WNS (FF)
+     - +7.0 ps
+     - +7.3 ps
+   * - pins over the slew limit at SS, TT, FF
+     - 13, 2, 1
+     - 4, 0, 0
+   * - register-file read, bypass, write (setup)
+     - +74.9, +60.9, +203.6 ps
+     - +81.6, +88.9, +203.5 ps
+   * - port registers from the mean (SS, FF)
+     - 39.1, 33.9 ps
+     - 35.0, 45.7 ps
+   * - RTL-to-netlist registers
+     - 2,327 differ
+     - pass
+
+The swap stage that followed this run (run r24) takes the last misses to SLVT cells of the same footprint.
+
