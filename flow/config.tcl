@@ -184,6 +184,8 @@ set eco_dir $build_dir/eco
 # sign-off times hold at TT as well, where the store's scan paths missed by more than at SS
 set eco_corners {SS TT FF}
 set eco_setup_margin 10
+# percent of the slew limit
+set eco_slew_margin 10
 # port registers again, with extracted wires: routing moved them up to 20 ps beyond the estimate
 set eco_port_early_limit 30
 set eco_port_late_limit 35

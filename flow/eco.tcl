@@ -5,10 +5,6 @@ source [file join [file dirname [info script]] port_clocks.tcl]
 # slew, setup and hold repair on the routed database, with the routed wires extracted, and a
 # global route of the changed nets
 read_checkpoint $route_dir/route.odb $eco_corners
-set ::clock_tree_built 1
-read_sdc $sdc_func
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 file mkdir $eco_dir
 
@@ -17,6 +13,13 @@ set block [ord::get_db_block]
 foreach corner $eco_corners {
   read_spef -corner $corner $eco_dir/route.spef
 }
+
+# The port budgets count from the mean clock arrival as timed when the constraints are read, so
+# they follow the wires. Read first, they put the mean 14 ps early at SS on r23's layout.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
 
 # cells as routed
 set before [dict create]
@@ -76,7 +79,8 @@ estimate_parasitics -placement
 foreach corner $eco_corners {
   read_spef -corner $corner $eco_dir/route.spef
 }
-repair_design
+# the eco route moves wires again, and left four pins 1 to 6% over the slew limit at SS in r23
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 
 # The platform bars every *xp* cell, the delay cells among them. They give more hold delay for

@@ -15,6 +15,11 @@ read_sdc $sdc_func
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
+# again, since the timer keeps the net models that it built before the ports' set_load
+foreach corner $swap_corners {
+  read_spef -corner $corner $eco_dir/swap.spef
+}
+
 proc speed_twin {inst} {
   global vt_main vt_speed swap_excluded_masters
   set master [[$inst getMaster] getName]

@@ -18,9 +18,11 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final_dir/final.spef
 read_spef $final_dir/final.spef
 
-# read after the wires, since the port budgets count from the mean clock arrival as timed at reading
+# read after the wires, since the port budgets count from the mean clock arrival as timed at reading,
+# and the wires once more for the ports' set_load
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
+read_spef $final_dir/final.spef
 report_stage $final_dir "final, [join $finish_corners], functional mode, extracted parasitics" 0
 
 # layout picture
