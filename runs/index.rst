@@ -306,3 +306,13 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 0 (router, eco stage; DRC 0)
      - 27,140 (cells 13,159, macros 13,981)
      - ``r23_clock_gates_routed.rst``
+   * - r24
+     - 33209a0
+     - r21's clone, ``make signoff`` again with the eco swap stage after r23's eco route: 26 cells swapped to SLVT, then finish, GDS, hand-off, the whole sign-off (SIGNOFF OPEN, 28 checks passed) and the own checks; one pin 0.7 ps over the slew limit at SS
+     - +10.2 (sign-off, SS)
+     - 0
+     - +7.3 (sign-off, FF)
+     - 0
+     - 0 (router, eco stage; DRC 0)
+     - 27,140 (cells 13,159, macros 13,981)
+     - ``r24_eco_swap.rst``
