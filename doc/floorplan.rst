@@ -145,6 +145,6 @@ Two steps follow, ahead of timing repair. The registers behind each interface ar
 Repair on the routed database
 -----------------------------
 
-Hold is repaired last, on the routed database, because placement estimates miss the extracted wires by tens of picoseconds at FF. The routed database is extracted in a session of its own and written as a SPEF, which the eco stage reads for SS, TT and FF, since the resizer takes parasitics only from a SPEF. Extraction orders every wire of the database anew, and the detailed router misreads wires in that order, so the database that the eco stage edits must never be extracted. The stage aligns the port registers once more, then repairs slew, setup with a 10 ps margin and hold with a 10 ps margin at every corner. Ahead of the repairs every net is estimated from placement and the SPEF is read again on top, so routed nets keep their extracted values and the nets that the repairs create get a wire estimate. Without that estimate, hold cells were timed as if they drove bare pins, and once routed they cost 112 ps of setup at SS (run r19). The kit's delay cells (HB1xp67 to HB4xp67) are allowed for hold, although the platform bars every ``*xp*`` cell, because buffers alone crowded the west feedthrough strip beyond what global routing could route. Only the new and resized cells move in legalization. The nets on their pins lose their wires and get guides from a global route of their own, run on placement estimates and without critical nets. Every other net keeps the guides of the route stage. The eco route then removes every signal wire and routes the whole block again from those guides. A route that kept the unchanged wires would touch only the changed nets in its first passes, but each of those passes still visits the whole die, and on this block the router stopped in its third pass on a pin of an unchanged net that it found without an access point (run r15), so keeping the wires saved no time and did not finish.
+Hold is repaired last, on the routed database, because placement estimates miss the extracted wires by tens of picoseconds at FF. The routed database is extracted in a session of its own and written as a SPEF, which the eco stage reads for SS, TT and FF, since the resizer takes parasitics only from a SPEF. Extraction orders every wire of the database anew, and the detailed router misreads wires in that order, so the database that the eco stage edits must never be extracted. The stage aligns the port registers once more, then repairs slew with a margin of 10% of the limit, setup with a 10 ps margin and hold with a 10 ps margin at every corner. Ahead of the repairs every net is estimated from placement and the SPEF is read again on top, so routed nets keep their extracted values and the nets that the repairs create get a wire estimate. Without that estimate, hold cells were timed as if they drove bare pins, and once routed they cost 112 ps of setup at SS (run r19). The kit's delay cells (HB1xp67 to HB4xp67) are allowed for hold, although the platform bars every ``*xp*`` cell, because buffers alone crowded the west feedthrough strip beyond what global routing could route. Only the new and resized cells move in legalization. The nets on their pins lose their wires and get guides from a global route of their own, run on placement estimates and without critical nets. Every other net keeps the guides of the route stage. The eco route then removes every signal wire and routes the whole block again from those guides. A route that kept the unchanged wires would touch only the changed nets in its first passes, but each of those passes still visits the whole die, and on this block the router stopped in its third pass on a pin of an unchanged net that it found without an access point (run r15), so keeping the wires saved no time and did not finish.
 
-The eco route changes wires that the repair timed from estimates, and on r23's layout it left setup 5.3 ps short at SS on three feedthrough inputs and four pins over the slew limit. The swap stage mends such last misses without touching a wire. The kit's LVT and SLVT cells of one name have the same pins and blockages and differ only in the implant layer, so a swap changes no route and needs only a new GDS. On every path within 10 ps of setup the stage swaps the slowest stage first, and keeps a swap only where the path gains and hold through the cell stays above 10 ps at SS, TT and FF. It then swaps the driver of every pin within 15 ps of the slew limit, under the same hold rule. The stage reads the eco route's wires from a SPEF that a session of its own extracts, so the final database carries no parasitics. It reads the constraints after the SPEF, because the port budgets count from the mean clock arrival as timed when the constraints are read. The eco stage still reads them ahead of its SPEF, so its mean was 14 ps early at SS on r23's layout (514.3 ps against sign-off's 528.4 ps), and its repair of the port paths was that much too lenient. A pin whose slew comes from the wire more than from its driver (place8138/A, 46 fF over about 110 um on r23's layout) needs a buffer on the wire, which the swap stage can't place.
+The eco route changes wires that the repair timed from estimates, and on r23's layout it left setup 5.3 ps short at SS on three feedthrough inputs and four pins over the slew limit. The swap stage mends such last misses without touching a wire. The kit's LVT and SLVT cells of one name have the same pins and blockages and differ only in the implant layer, so a swap changes no route and needs only a new GDS. On every path within 10 ps of setup the stage swaps the slowest stage first, and keeps a swap only where the path gains and hold through the cell stays above 10 ps at SS, TT and FF. It then swaps the driver of every pin within 15 ps of the slew limit, under the same hold rule. The stage reads the eco route's wires from a SPEF that a session of its own extracts, so the final database carries no parasitics. It reads the constraints after the SPEF, because the port budgets count from the mean clock arrival as timed when the constraints are read. The eco stage reads them after its SPEF for the same reason. Read before it, they put the mean 14 ps early at SS on r23's layout (514.3 ps against sign-off's 528.4 ps), and the repair of the port paths was that much too lenient. A pin whose slew comes from the wire more than from its driver (place8138/A, 46 fF over about 110 um on r23's layout) needs a buffer on the wire, which the swap stage can't place. The eco stage's slew margin is there to catch such nets before the eco route, because the eco route moved wires enough to put four pins 1 to 6% over the limit on r23's layout.
