@@ -9,7 +9,7 @@ tomball_snd,hold_slack_ns,0.007265
 tomball_snd,max_delays_ns,1
 tomball_snd,period_ns,1
 tomball_snd,power_mw,63.5936
-tomball_snd,setup_slack_ns,-0.0053
+tomball_snd,setup_slack_ns,0.010243
 tomball_snd,synth_cells,88809
 tomball_snd,timed_endpoints,46788
 tomball_snd,wire_length_um,746680
