@@ -59,3 +59,5 @@ The project's own checks passed: 16 chains of 10,694 flops shift, no control out
      - OPEN: electrical
 
 A buffer on ``net8139`` was tried in a scratch folder on r24's swapped database. It was inserted halfway along the wire and legalized 6 um from there, and a global route of the two changed nets took 208 um. The detailed route's first pass swept the whole die, reached 10% in 11 min 47 s on 4 threads, and was stopped, since a route of the whole block takes about the same time. The wire stays as routed, and the eco stage now repairs slew with a 10% margin ahead of the eco route (commit 5b8c72d), which has not run yet.
+
+The eco stage of commit 5b8c72d, which reads the constraints after the route's SPEF and repairs slew with a 10% margin, was then run alone in a scratch folder on r23's routed database and SPEF, without its eco route. It repaired 79 nets within 10% of the slew limit with 73 buffers and 3 resized cells, again found no setup miss at a 10 ps margin, and repaired hold at 404 endpoints with 144 buffers to +10.0 ps, for 470 new or resized cells on 1,020 nets (574 on 1,227 in r23). Its port registers stayed within 33.5, 32.1 and 37.7 ps of the mean, as in r23, since that alignment measures the mean itself. How the route then turns out was not run.
