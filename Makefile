@@ -46,11 +46,12 @@ $(STAMPS)/%.sha: FORCE
 
 FORCE:
 
-# run a tool with its log in the stage folder, and show the log's end when it fails
+# run a tool with its log in the stage folder, and show the log's end when it fails; each step's
+# wall time (s) and peak memory (KB) go to stage_times.tsv
 define logged
-	@mkdir -p $(dir $(2))
+	@mkdir -p $(dir $(2)) $(BUILD)
 	@echo "$(1) -> $(2)"
-	@$(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+	@/usr/bin/time -a -o $(BUILD)/stage_times.tsv -f "$(2)\t%e\t%M" $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
 .PHONY: synth floorplan scan pdn place cts global_route route eco final gds handoff signoff own-checks ci ci-flow model unit survivors xreset checks-fail FORCE
@@ -101,7 +102,16 @@ $(BUILD)/route/global_route.odb: $(BUILD)/cts/cts.odb $(call sha,flow/global_rou
 $(BUILD)/route/route.odb: $(BUILD)/route/global_route.odb $(call sha,flow/route.tcl flow/fill.tcl flow/load.tcl) $(SETTINGS)/route.tcl
 	$(call logged,env THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl,$(BUILD)/route/route.log)
 
-# repair on the routed database with extracted wires, then the changed nets routed again
+# The routed block takes swaps only. ECO_ROUTE=1 puts a repair with buffers on the extracted wires
+# and a second detailed route of the whole block ahead of them, about three hours more.
+ECO_ROUTE ?= 0
+ifeq ($(ECO_ROUTE),1)
+SWAP_INPUT := $(BUILD)/eco/route.odb
+else
+SWAP_INPUT := $(BUILD)/route/route.odb
+endif
+export SWAP_INPUT
+
 $(BUILD)/eco/route.spef: $(BUILD)/route/route.odb $(call sha,flow/extract.tcl flow/load.tcl) $(SETTINGS)/eco+route.tcl
 	$(call logged,$(OPENROAD) flow/extract.tcl,$(BUILD)/eco/extract.log)
 
@@ -113,12 +123,12 @@ $(BUILD)/eco/repair.odb: $(BUILD)/route/route.odb $(BUILD)/eco/route.spef \
 $(BUILD)/eco/route.odb: $(BUILD)/eco/repair.odb $(call sha,flow/eco_route.tcl flow/fill.tcl flow/load.tcl) $(SETTINGS)/eco+route.tcl
 	$(call logged,env THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco_route.tcl,$(BUILD)/eco/eco_route.log)
 
-# the last setup and slew misses, by swaps that keep every wire
-$(BUILD)/eco/swap.spef: $(BUILD)/eco/route.odb $(call sha,flow/swap_extract.tcl flow/load.tcl) $(SETTINGS)/swap+eco.tcl
+# the last setup, slew and hold misses, by swaps that keep every wire
+$(BUILD)/eco/swap.spef: $(SWAP_INPUT) $(call sha,flow/swap_extract.tcl flow/load.tcl) $(SETTINGS)/swap+eco.tcl
 	$(call logged,$(OPENROAD) flow/swap_extract.tcl,$(BUILD)/eco/swap_extract.log)
 
-$(BUILD)/eco/swap.odb: $(BUILD)/eco/route.odb $(BUILD)/eco/swap.spef \
-		$(call sha,flow/eco_swap.tcl flow/load.tcl constraints/func.sdc) $(SETTINGS)/swap+eco.tcl
+$(BUILD)/eco/swap.odb: $(SWAP_INPUT) $(BUILD)/eco/swap.spef \
+		$(call sha,flow/eco_swap.tcl flow/report.tcl flow/load.tcl constraints/func.sdc) $(SETTINGS)/swap+eco+reports.tcl
 	$(call logged,$(OPENROAD) flow/eco_swap.tcl,$(BUILD)/eco/eco_swap.log)
 
 $(BUILD)/final/final.odb: $(BUILD)/eco/swap.odb $(call sha,flow/finish.tcl flow/report.tcl flow/load.tcl flow/layout_image.py \

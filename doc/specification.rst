@@ -181,6 +181,11 @@ The span runs from the load read to the cycle in which the word is packed. The t
 * The load writes fall in cycles 2 to II after the load read, while the store's read register holds the word.
 * Phi codes are formed when the row-4 angle of their column arrives, and psi codes as each angle arrives. The word is packed 23 cycles after the slot's last vectoring issue.
 
+Size
+----
+
+Six slots are the fewest that meet the sounding-time target, because four and five give an interval of 48 and 39 cycles and a sounding of about 56,000 and 47,000 cycles against the limit of 42,000. Synthesis at ``USER_TONES`` = 6 gives about 90,000 cells (89,757 in runs r23 and r24), of which the register file takes about 21,000 and the channel store's 64 accumulators about 20,000. The planned size of the block is therefore about 90,000 cells. The requirements' figure of about 50,000 was an estimate made before synthesis. The ``cells`` setting of the sign-off limits (100,000) is a ceiling on synthesis, which may reach at most 1.5 times that setting, and not a target.
+
 User order
 ----------
 

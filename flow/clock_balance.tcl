@@ -18,38 +18,54 @@ proc leaf_driver_input {net} {
   return ""
 }
 
-proc leaf_arrivals {clock corner} {
+# {net mean arrival count inputs_only} for each leaf; inputs_only where every register on the leaf
+# is named in input_names
+proc leaf_arrivals {clock corner {input_names {}}} {
   lassign [::clock_arrival::measure $clock] name pins means
   set leaves [dict create]
+  set mixed [dict create]
   dict for {pin corners} $pins {
     set net [[sta::sta_to_db_pin $pin] getNet]
     dict lappend leaves $net [sta::time_sta_ui [dict get $corners $corner]]
+    if {![dict exists $input_names [sta::get_full_name $pin]]} {
+      dict set mixed $net 1
+    }
   }
   set found {}
   dict for {net times} $leaves {
-    lappend found $net [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]
+    lappend found $net [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times] \
+      [expr {![dict exists $mixed $net]}]
   }
   return [list [sta::time_sta_ui [dict get $means $corner]] $found]
 }
 
-proc balance_clock_leaves {clock corner early_limit late_limit step rounds delay_cell} {
+# Leaves of input registers alone are held to input_window (ps from the mean) instead.
+proc balance_clock_leaves {clock corner early_limit late_limit step rounds delay_cell {input_names {}} {input_window {}}} {
   set inserted 0
   set raised 0
   set target ""
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
-    lassign [leaf_arrivals $clock $corner] mean leaves
+    lassign [leaf_arrivals $clock $corner $input_names] mean leaves
     if {$target eq ""} {
       set target $mean
     }
     set early {}
     set late {}
-    foreach {net arrival count} $leaves {
+    foreach {net arrival count inputs_only} $leaves {
       set input [leaf_driver_input $net]
       if {$input eq ""} continue
-      if {$arrival < $target - $early_limit} {
-        lappend early $input [expr {max(1, int(($target - $arrival) / $step))}]
-      } elseif {$arrival > $target + $late_limit} {
+      set low [expr {$target - $early_limit}]
+      set high [expr {$target + $late_limit}]
+      set aim $target
+      if {$inputs_only && [llength $input_window]} {
+        set low [expr {$target + [lindex $input_window 0]}]
+        set high [expr {$target + [lindex $input_window 1]}]
+        set aim [expr {($low + $high) / 2}]
+      }
+      if {$arrival < $low} {
+        lappend early $input [expr {max(1, int(($aim - $arrival) / $step))}]
+      } elseif {$arrival > $high} {
         # only within a run of buffers, never across a clock gate
         set parent_input [leaf_driver_input [$input getNet]]
         if {$parent_input eq "" || ![regexp {^BUF} [[[$parent_input getInst] getMaster] getName]]} continue
@@ -80,7 +96,7 @@ proc balance_clock_leaves {clock corner early_limit late_limit step rounds delay
   lassign [leaf_arrivals $clock $corner] mean leaves
   set low ""
   set high ""
-  foreach {net arrival count} $leaves {
+  foreach {net arrival count inputs_only} $leaves {
     set low [expr {$low eq "" ? $arrival : min($low, $arrival)}]
     set high [expr {$high eq "" ? $arrival : max($high, $arrival)}]
   }
@@ -178,4 +194,54 @@ proc split_wide_leaves {span_limit rounds} {
     if {!$wide} break
   }
   puts "wide leaves: $added buffers added"
+}
+
+# The builder can leave a tree buffer far from the loads that it drives: one BUFx12f east of the
+# channel store drove the leaves of the west feedthrough strip over 60 um of wire, and those input
+# registers came 46 ps late at FF (run r24). Such a buffer moves to the centre of its loads, unless
+# that centre lies on a macro.
+proc centre_clock_buffers {distance_limit} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^BUF} [$master getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getInst] eq $inst} continue
+      lassign [box_centre_um [[$iterm getInst] getBBox]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr loads
+    }
+    if {!$loads} continue
+    set centre_x [expr {$sum_x / $loads}]
+    set centre_y [expr {$sum_y / $loads}]
+    lassign [box_centre_um [$inst getBBox]] x y
+    if {abs($centre_x - $x) + abs($centre_y - $y) <= $distance_limit} continue
+    set on_macro 0
+    foreach box $macros {
+      if {$centre_x * $dbu >= [$box xMin] && $centre_x * $dbu <= [$box xMax] \
+          && $centre_y * $dbu >= [$box yMin] && $centre_y * $dbu <= [$box yMax]} {
+        set on_macro 1
+      }
+    }
+    if {$on_macro} continue
+    $inst setLocation [expr {round($centre_x * $dbu - [$master getWidth] / 2)}] \
+      [expr {round($centre_y * $dbu - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "clock buffers: $moved moved to the centre of their loads"
 }

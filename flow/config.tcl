@@ -20,7 +20,9 @@ set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set site asap7sc7p5t
 set vt_main L
 set vt_speed SL
-set vt_names {L LVT SL SLVT}
+# the slow flavour serves only the hold swaps on the routed block
+set vt_slow R
+set vt_names {L LVT SL SLVT R RVT}
 set macro_masters {fakeram7_256x256 fakeram_256x64}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
@@ -37,9 +39,9 @@ set m9_resistance 8.9e-3
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 proc cell_lefs {} {
-  global platform vt_main vt_speed macro_masters
+  global platform vt_main vt_speed vt_slow macro_masters
   set files {}
-  foreach vt [list $vt_main $vt_speed] {
+  foreach vt [list $vt_main $vt_speed $vt_slow] {
     lappend files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
   foreach macro $macro_masters {
@@ -130,7 +132,13 @@ set min_signal_layer M2
 set max_signal_layer M7
 set supply_top_layers {M8 M9}
 set route_dir $build_dir/route
-set route_corners {SS FF}
+# sign-off times hold at TT as well, where the store's scan paths missed by more than at SS
+set route_corners {SS TT FF}
+# repair ahead of the one detailed route, with margins (ps, and percent of the slew limit) for what
+# the routed wires add to the global route's estimate
+set route_setup_margin 20
+set route_slew_margin 20
+set route_hold_margin 10
 set min_clock_layer M4
 # capacity held back per layer in global routing: more on M2 and M3, which carry the pin access
 set layer_adjustment {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
@@ -170,6 +178,11 @@ set sram_clock_buffer_delay 20
 # port registers within these limits (ps) of the mean clock arrival, early and late
 set port_early_limit 15
 set port_late_limit 25
+# Registers fed from an input port are clocked early, since an input's hold check sets its minimum
+# delay of 0 against their clock and the late derate (ps from the mean at SS).
+set port_input_window {-35 -10}
+# tree buffers farther than this (um) from the centre of their loads move there
+set clock_buffer_offset_limit 30
 set port_rounds 8
 set port_delay_cell BUFx2_ASAP7_75t_L
 # margins in ps: hold at FF covers the extracted wires that placement estimates miss
@@ -189,9 +202,12 @@ set eco_slew_margin 10
 # port registers again, with extracted wires: routing moved them up to 20 ps beyond the estimate
 set eco_port_early_limit 30
 set eco_port_late_limit 35
+set eco_port_input_window {-45 -5}
 set eco_hold_margin 10
 
 # swap
+# the routed block that the swaps start from, the route stage's unless the flow runs an eco route
+set swap_input [expr {[info exists ::env(SWAP_INPUT)] ? [file normalize $::env(SWAP_INPUT)] : "$build_dir/route/route.odb"}]
 # same-footprint swaps to the speed flavour on the routed block, until setup and slew clear these
 # margins (ps) with hold through each swapped cell above its own
 set swap_corners {SS TT FF}
@@ -200,6 +216,8 @@ set swap_slew_limit 320
 set swap_slew_margin 15
 set swap_hold_margin 10
 set swap_rounds 4
+# hold misses on the routed block go to the slow flavour, where setup through the cell keeps its margin
+set swap_hold_target 5
 set swap_excluded_masters {DFF* SDF* ICG* DHL* DLL* TAP* FILLER* DECAP* TIE*}
 
 # finish

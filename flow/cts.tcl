@@ -30,10 +30,13 @@ set_wire_rc -clock -layer $clock_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -dont_use_dummy_load \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 set_propagated_clock [all_clocks]
+centre_clock_buffers $clock_buffer_offset_limit
 split_wide_leaves $leaf_span_limit $leaf_rounds
 
-# leaves to the registers' mean arrival, ahead of the SRAM taps
-balance_clock_leaves clk SS $leaf_early_limit $leaf_late_limit $leaf_delay_step $leaf_rounds $leaf_delay_cell
+# leaves to the registers' mean arrival, ahead of the SRAM taps, and input registers early
+set input_names [input_register_names]
+balance_clock_leaves clk SS $leaf_early_limit $leaf_late_limit $leaf_delay_step $leaf_rounds $leaf_delay_cell \
+  $input_names $port_input_window
 
 # Synthesis maps every clock gate to ICGx1, and repair leaves clock gates alone. Once the balancing
 # had moved late leaf drivers up to a gate, an ICGx1 drove up to eight buffers at 400 ps of slew, and
@@ -56,7 +59,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock gates: $resized_gates resized"
-balance_clock_leaves clk SS $leaf_early_limit $leaf_late_limit $leaf_delay_step $leaf_rounds $leaf_delay_cell
+balance_clock_leaves clk SS $leaf_early_limit $leaf_late_limit $leaf_delay_step $leaf_rounds $leaf_delay_cell \
+  $input_names $port_input_window
 
 # Each SRAM takes its clock from the ungated tree net whose arrival is nearest to the registers'
 # mean less the lead, weighed against the wire to it. The macros hold their inputs for 50 ps, and
@@ -157,8 +161,13 @@ detailed_placement -max_displacement $max_displacement
 
 # port registers to the mean arrival, then the constraints again so that the budgets' reference
 # register is chosen on the final tree
-align_port_registers $port_early_limit $port_late_limit $port_rounds $port_delay_cell 1 port_clock_delay
+align_port_registers $port_early_limit $port_late_limit $port_input_window $port_rounds $port_delay_cell 1 \
+  port_clock_delay
 detailed_placement -max_displacement $max_displacement
+estimate_parasitics -placement
+foreach corner $cts_corners {
+  report_port_registers $corner
+}
 
 # scan chains in runs of one leaf clock each, ahead of hold repair
 file copy -force $place_dir/scan_chains.tsv $cts_dir/scan_chains.tsv
@@ -183,6 +192,7 @@ global_connect
 
 write_checkpoint $cts_dir cts
 write_sdc $cts_dir/cts.sdc
+puts "hold cells: [hold_cell_classes]"
 
 # report in functional mode
 read_sdc $sdc_func

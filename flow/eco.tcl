@@ -28,15 +28,10 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-align_port_registers $eco_port_early_limit $eco_port_late_limit 1 $port_delay_cell 0 eco_port_clock_delay
+align_port_registers $eco_port_early_limit $eco_port_late_limit $eco_port_input_window 1 $port_delay_cell 0 \
+  eco_port_clock_delay
 foreach corner $eco_corners {
-  set mean [mean_clock_arrival clk $corner]
-  set worst 0.0
-  foreach pin [port_register_clock_pins] {
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    set worst [expr {max($worst, abs([sta::time_sta_ui [dict get $arrivals clk $corner]] - $mean))}]
-  }
-  puts [format "port registers at %s: at most %.1f ps from the mean of %.1f ps" $corner $worst $mean]
+  report_port_registers $corner
 }
 set moved_clock_nets {}
 foreach net $::port_clock_nets {

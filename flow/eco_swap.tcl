@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] load.tcl]
 
 # The last setup and slew misses on the routed block are mended by swapping cells to the speed
-# flavour. Both flavours share every pin and blockage shape but the implant, so no wire changes.
-read_checkpoint $eco_dir/route.odb $swap_corners
+# flavour, and hold misses by swapping them to the slow one. The flavours share every pin and
+# blockage shape but the implant, so no wire changes.
+read_checkpoint $swap_input $swap_corners [list $vt_main $vt_speed $vt_slow]
 set block [ord::get_db_block]
 
 # extracted wires, read ahead of the constraints, which place the port budgets at the mean clock
@@ -20,8 +21,8 @@ foreach corner $swap_corners {
   read_spef -corner $corner $eco_dir/swap.spef
 }
 
-proc speed_twin {inst} {
-  global vt_main vt_speed swap_excluded_masters
+proc flavour_twin {inst vt} {
+  global vt_main swap_excluded_masters
   set master [[$inst getMaster] getName]
   if {![string match *_ASAP7_75t_$vt_main $master]} {
     return ""
@@ -32,7 +33,12 @@ proc speed_twin {inst} {
     }
   }
   set base [string range $master 0 end-[string length $vt_main]]
-  return [lindex [get_lib_cells -quiet */$base$vt_speed] 0]
+  return [lindex [get_lib_cells -quiet */$base$vt] 0]
+}
+
+proc speed_twin {inst} {
+  global vt_speed
+  return [flavour_twin $inst $vt_speed]
 }
 
 proc worst_hold_through {inst} {
@@ -47,12 +53,32 @@ proc worst_hold_through {inst} {
   return $worst
 }
 
-proc setup_slack {endpoint} {
+proc worst_setup_through {inst} {
+  global swap_corners
+  set outputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  set worst 1e9
+  foreach corner $swap_corners {
+    foreach path [find_timing_paths -path_delay max -through $outputs -corner $corner] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+proc endpoint_object {endpoint} {
   set object [get_pins -quiet $endpoint]
   if {![llength $object]} {
     set object [get_ports $endpoint]
   }
-  return [get_property [lindex [find_timing_paths -path_delay max -to $object] 0] slack]
+  return $object
+}
+
+proc hold_slack {endpoint} {
+  return [get_property [lindex [find_timing_paths -path_delay min -to [endpoint_object $endpoint]] 0] slack]
+}
+
+proc setup_slack {endpoint} {
+  return [get_property [lindex [find_timing_paths -path_delay max -to [endpoint_object $endpoint]] 0] slack]
 }
 
 proc replace_master {inst master_name} {
@@ -76,7 +102,58 @@ proc try_swap {inst} {
   return 1
 }
 
+# cells of a path with the delay of each, read out ahead of any swap, which frees the timer's paths
+proc path_stages {path} {
+  set stages {}
+  set previous 0.0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      lappend stages [list [expr {$arrival - $previous}] [get_full_name [get_cells -of_objects $pin]]]
+    }
+    set previous $arrival
+  }
+  return $stages
+}
+
 set swapped [dict create]
+
+# hold: cells along each path below the target to the slow flavour, the slowest stage first, where
+# setup through the cell keeps its margin at every corner
+for {set round 1} {$round <= $swap_rounds} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $swap_hold_target]
+  if {![llength $paths]} break
+  puts [format "eco_swap: round %d, %d endpoints below %.1f ps of hold" $round [llength $paths] $swap_hold_target]
+  set targets {}
+  foreach path $paths {
+    lappend targets [list [get_full_name [get_property $path endpoint]] [path_stages $path]]
+  }
+
+  set progress 0
+  foreach target $targets {
+    lassign $target endpoint stages
+    foreach stage [lsort -real -decreasing -index 0 $stages] {
+      set inst [$block findInst [lindex $stage 1]]
+      if {[dict exists $swapped [$inst getName]]} continue
+      set twin [flavour_twin $inst $vt_slow]
+      if {$twin eq ""} continue
+      set before [hold_slack $endpoint]
+      if {$before >= $swap_hold_target} break
+      set master [[$inst getMaster] getName]
+      replace_cell [get_cells [$inst getName]] $twin
+      if {[worst_setup_through $inst] < $swap_setup_margin || [hold_slack $endpoint] <= $before} {
+        replace_master $inst $master
+        continue
+      }
+      dict set swapped [$inst getName] $master
+      set progress 1
+    }
+  }
+  if {!$progress} break
+}
+set hold_swaps [dict size $swapped]
 
 # setup: cells along each missing path, the slowest stage first, until the path meets the margin
 for {set round 1} {$round <= $swap_rounds} {incr round} {
@@ -85,20 +162,9 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
   if {![llength $paths]} break
   puts [format "eco_swap: round %d, %d endpoints below %.1f ps" $round [llength $paths] $swap_setup_margin]
 
-  # paths are read out first, since a swap frees the timer's path objects
   set targets {}
   foreach path $paths {
-    set stages {}
-    set previous 0.0
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set arrival [get_property $point arrival]
-      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
-        lappend stages [list [expr {$arrival - $previous}] [get_full_name [get_cells -of_objects $pin]]]
-      }
-      set previous $arrival
-    }
-    lappend targets [list [get_full_name [get_property $path endpoint]] $stages]
+    lappend targets [list [get_full_name [get_property $path endpoint]] [path_stages $path]]
   }
 
   set progress 0
@@ -121,7 +187,7 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
   }
   if {!$progress} break
 }
-set setup_swaps [dict size $swapped]
+set setup_swaps [expr {[dict size $swapped] - $hold_swaps}]
 
 # slew: the driver of each pin within the margin of the limit
 proc slew_violators {} {
@@ -170,9 +236,9 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
   }
   if {!$progress} break
 }
-set slew_swaps [expr {[dict size $swapped] - $setup_swaps}]
+set slew_swaps [expr {[dict size $swapped] - $hold_swaps - $setup_swaps}]
 
-puts "eco_swap: $setup_swaps cells swapped for setup, $slew_swaps for slew"
+puts "eco_swap: $hold_swaps cells swapped for hold, $setup_swaps for setup, $slew_swaps for slew"
 dict for {name master} $swapped {
   puts "eco_swap: $name $master -> [[[$block findInst $name] getMaster] getName]"
 }

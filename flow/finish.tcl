@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] report.tcl]
 
-read_checkpoint $eco_dir/swap.odb $finish_corners
+read_checkpoint $eco_dir/swap.odb $finish_corners [list $vt_main $vt_speed $vt_slow]
 set ::clock_tree_built 1
 file mkdir $final_dir
 

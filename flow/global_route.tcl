@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] port_clocks.tcl]
 
 read_checkpoint $cts_dir/cts.odb $route_corners
 set ::clock_tree_built 1
@@ -17,21 +18,33 @@ foreach {layer adjustment} $layer_adjustment {
 
 global_route -congestion_iterations 100 -congestion_report_file $route_dir/congestion.rpt -verbose
 
-# repair with global-route parasitics, then route the changes incrementally
+# Slew, setup and hold are repaired here, on the global route's parasitics at every corner that
+# sign-off times, with margins for what the routed wires add. The detailed route is the only one,
+# and the routed block then takes only swaps that keep every wire.
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_design -slew_margin $route_slew_margin
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 
-# Hold waits for the extracted wires of the eco stage. Repaired here, every buffer reroutes its
-# nets incrementally on one thread: 1,246 buffers took 75 minutes.
-global_route -start_incremental
+# The platform bars every *xp* cell, the delay cells among them. They give more hold delay for
+# their area than buffers, and buffers alone overflowed the west feedthrough strip's routing.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$vt_main]
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 detailed_placement -max_displacement $max_displacement
-global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt
 check_placement -verbose
+global_connect
+puts "hold cells: [hold_cell_classes]"
+
+# The resizer updates the route of each net that it changes on one thread (1,246 buffers once took
+# 75 minutes), so the block is routed again as a whole instead.
+global_route -congestion_iterations 100 -congestion_report_file $route_dir/congestion_repair.rpt -verbose
 
 write_checkpoint $route_dir global_route
 write_guides $route_dir/global_route.guide
 
 estimate_parasitics -global_routing
 report_stage $route_dir "global route, [join $route_corners], functional mode"
+foreach corner $route_corners {
+  report_port_registers $corner
+}
 

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 
 # one corner a session: with several loaded, the fast view gets the slow clock-to-output
 set corner $::env(CORNER)
-read_checkpoint $final_dir/final.odb $corner
+read_checkpoint $final_dir/final.odb $corner [list $vt_main $vt_speed $vt_slow]
 set handoff_dir $final_dir/handoff
 file mkdir $handoff_dir
 

@@ -4,17 +4,20 @@ set top $::env(TOP)
 set_thread_count $threads
 
 # timing views, the kit's units first so that the constraints read in ps and fF
-proc read_timing_views {corners} {
+proc read_timing_views {corners {vts {}}} {
   global vt_main vt_speed
+  if {![llength $vts]} {
+    set vts [list $vt_main $vt_speed]
+  }
   if {[llength $corners] > 1} {
     define_corners {*}$corners
     foreach corner $corners {
-      foreach lib [concat [liberty_files $corner [list $vt_main $vt_speed]] [macro_liberty_files]] {
+      foreach lib [concat [liberty_files $corner $vts] [macro_liberty_files]] {
         read_liberty -corner $corner $lib
       }
     }
   } else {
-    foreach lib [concat [liberty_files $corners [list $vt_main $vt_speed]] [macro_liberty_files]] {
+    foreach lib [concat [liberty_files $corners $vts] [macro_liberty_files]] {
       read_liberty $lib
     }
   }
@@ -28,9 +31,9 @@ proc set_parasitic_estimates {} {
   set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
 }
 
-proc read_checkpoint {odb corners} {
+proc read_checkpoint {odb corners {vts {}}} {
   read_db $odb
-  read_timing_views $corners
+  read_timing_views $corners $vts
   set_parasitic_estimates
 }
 

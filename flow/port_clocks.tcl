@@ -1,5 +1,6 @@
-# port registers of clk: flops that a clk input port reaches through logic alone, or that reach a clk output
-proc port_register_clock_pins {} {
+# port registers of clk: flops that a clk input port reaches through logic alone, or that reach a clk
+# output; side is input, output or both
+proc port_register_clock_pins {{side both}} {
   set pins {}
   # the core's scan ports and its reset are timed on clk in functional mode too; chain 15 is on pclk
   set scan_inputs {}
@@ -8,29 +9,48 @@ proc port_register_clock_pins {} {
     lappend scan_inputs "scan_in\[$chain\]"
     lappend scan_outputs "scan_out\[$chain\]"
   }
-  set inputs [get_ports [concat {snd_* ft_in_* fb_tready rst_n} $scan_inputs]]
-  foreach endpoint [get_fanout -from $inputs -endpoints_only -flat] {
-    set inst [get_cells -quiet -of_objects $endpoint]
-    if {![llength $inst]} continue
-    # a clock gate's enable is an endpoint too, but its registers, not the gate, must meet the mean
-    if {[string match ICG* [get_property $inst ref_name]]} continue
-    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
-    if {[llength $clock_pin]} {
-      dict set pins [get_full_name $clock_pin] $clock_pin
+  if {$side ne "output"} {
+    set inputs [get_ports [concat {snd_* ft_in_* fb_tready rst_n} $scan_inputs]]
+    foreach endpoint [get_fanout -from $inputs -endpoints_only -flat] {
+      set inst [get_cells -quiet -of_objects $endpoint]
+      if {![llength $inst]} continue
+      # a clock gate's enable is an endpoint too, but its registers, not the gate, must meet the mean
+      if {[string match ICG* [get_property $inst ref_name]]} continue
+      set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+      if {[llength $clock_pin]} {
+        dict set pins [get_full_name $clock_pin] $clock_pin
+      }
     }
   }
-  set outputs [get_ports [concat {snd_tready ft_out_* fb_tdata* fb_tvalid fb_tlast} $scan_outputs]]
-  foreach startpoint [get_fanin -to $outputs -startpoints_only -flat] {
-    # input ports that reach an output through logic start paths too
-    if {[string first / [get_full_name $startpoint]] < 0} continue
-    set inst [get_cells -quiet -of_objects $startpoint]
-    if {![llength $inst]} continue
-    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
-    if {[llength $clock_pin]} {
-      dict set pins [get_full_name $clock_pin] $clock_pin
+  if {$side ne "input"} {
+    set outputs [get_ports [concat {snd_tready ft_out_* fb_tdata* fb_tvalid fb_tlast} $scan_outputs]]
+    foreach startpoint [get_fanin -to $outputs -startpoints_only -flat] {
+      # input ports that reach an output through logic start paths too
+      if {[string first / [get_full_name $startpoint]] < 0} continue
+      set inst [get_cells -quiet -of_objects $startpoint]
+      if {![llength $inst]} continue
+      set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+      if {[llength $clock_pin]} {
+        dict set pins [get_full_name $clock_pin] $clock_pin
+      }
     }
   }
   return [dict values $pins]
+}
+
+# names of the clock pins of registers that take an input port and drive no output
+proc input_register_names {} {
+  set outputs [dict create]
+  foreach pin [port_register_clock_pins output] {
+    dict set outputs [get_full_name $pin] 1
+  }
+  set names [dict create]
+  foreach pin [port_register_clock_pins input] {
+    if {![dict exists $outputs [get_full_name $pin]]} {
+      dict set names [get_full_name $pin] 1
+    }
+  }
+  return $names
 }
 
 # the rising arrival at SS, midway between early and late, measured as the constraints' own
@@ -41,17 +61,20 @@ proc clock_arrival {pin} {
 }
 
 # Port budgets count from the mean clock arrival, and sign-off holds port registers to within
-# 50 ps of it. The tree leaves them up to 70 ps off, so a register that is early gets a delay
+# 50 ps of it at every corner. Input registers sit in the early part of that window (input_window,
+# ps from the mean) and the rest within the two limits. A register that is early gets a delay
 # buffer on its clock, and one that is late moves up to the input of its leaf buffer. After the
 # tree, estimate is 1 and the wires are estimated from placement each round; on the routed
 # database it is 0, the extracted wires stand, and the clock nets that change are kept in
 # ::port_clock_nets for routing.
 set ::port_clock_nets {}
 
-proc align_port_registers {early_limit late_limit rounds delay_cell estimate prefix} {
+proc align_port_registers {early_limit late_limit input_window rounds delay_cell estimate prefix} {
   set block [ord::get_db_block]
   set inserted 0
   set raised 0
+  set input_names [input_register_names]
+  lassign $input_window input_low input_high
   for {set round 0} {$round < $rounds} {incr round} {
     if {$estimate} {
       estimate_parasitics -placement
@@ -62,11 +85,17 @@ proc align_port_registers {early_limit late_limit rounds delay_cell estimate pre
     set late {}
     foreach pin [port_register_clock_pins] {
       set arrival [clock_arrival $pin]
-      if {$arrival < $mean - $early_limit} {
+      set low [expr {$mean - $early_limit}]
+      set high [expr {$mean + $late_limit}]
+      if {[dict exists $input_names [get_full_name $pin]]} {
+        set low [expr {$mean + $input_low}]
+        set high [expr {$mean + $input_high}]
+      }
+      if {$arrival < $low} {
         set net [get_full_name [get_nets -of_objects $pin]]
         dict lappend early $net [get_full_name $pin]
-        dict lappend shortfall $net [expr {$mean - $early_limit - $arrival}]
-      } elseif {$arrival > $mean + $late_limit} {
+        dict lappend shortfall $net [expr {$low - $arrival}]
+      } elseif {$arrival > $high} {
         lappend late $pin
       }
     }
@@ -128,10 +157,23 @@ proc align_port_registers {early_limit late_limit rounds delay_cell estimate pre
   if {$estimate} {
     estimate_parasitics -placement
   }
-  set mean [mean_clock_arrival clk SS]
-  set worst 0.0
+  report_port_registers SS
+}
+
+# spread of the input registers and of the rest about the mean, at one corner
+proc report_port_registers {corner} {
+  set mean [mean_clock_arrival clk $corner]
+  set input_names [input_register_names]
+  set spread [dict create input {} other {}]
   foreach pin [port_register_clock_pins] {
-    set worst [expr {max($worst, abs([clock_arrival $pin] - $mean))}]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set offset [expr {[sta::time_sta_ui [dict get $arrivals clk $corner]] - $mean}]
+    dict lappend spread [expr {[dict exists $input_names [get_full_name $pin]] ? "input" : "other"}] $offset
   }
-  puts [format "port registers: at most %.1f ps from the mean of %.1f ps" $worst $mean]
+  foreach side {input other} {
+    set offsets [dict get $spread $side]
+    if {![llength $offsets]} continue
+    puts [format "port registers at %s, %s: %d from %+.1f to %+.1f ps about the mean of %.1f ps" $corner $side \
+      [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+  }
 }

@@ -98,3 +98,67 @@ proc utilization_string {} {
   return [format "utilization: %.1f%% of the core (%.0f um2 of %.0f um2)" [expr {100 * $area / [$core area]}] \
     [expr {$area / $square}] [expr {[$core area] / $square}]]
 }
+
+# Hold cells by the path they sit on: a chain of them is followed to its sinks and back to its
+# source. Scan is a chain into a scan input, port a chain from an input port or to an output port,
+# SRAM a chain into a macro; the rest are register paths inside the block.
+proc hold_cell_classes {} {
+  set block [ord::get_db_block]
+  set classes [dict create port_input 0 port_output 0 scan 0 sram 0 register 0]
+  foreach inst [$block getInsts] {
+    if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+    set sinks {}
+    set pending [list [[$inst findITerm Y] getNet]]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      if {$net eq "NULL"} continue
+      foreach bterm [$net getBTerms] {
+        lappend sinks port
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[regexp {^hold[0-9]+$} [$load getName]]} {
+          lappend pending [[$load findITerm Y] getNet]
+        } elseif {[[$load getMaster] isBlock]} {
+          lappend sinks sram
+        } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend sinks scan
+        } else {
+          lappend sinks register
+        }
+      }
+    }
+    set source $inst
+    while {[regexp {^hold[0-9]+$} [$source getName]]} {
+      set driver [[[$source findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL"} break
+      set source [$driver getInst]
+    }
+    set from_port 0
+    set input_net [[$inst findITerm A] getNet]
+    if {[regexp {^hold[0-9]+$} [$source getName]] || [regexp {^input[0-9]+$} [$source getName]]} {
+      set from_port 1
+    }
+    while {$input_net ne "NULL" && [$input_net getFirstOutput] ne "NULL" \
+        && [regexp {^hold[0-9]+$} [[[$input_net getFirstOutput] getInst] getName]]} {
+      set input_net [[[[$input_net getFirstOutput] getInst] findITerm A] getNet]
+    }
+    if {$input_net ne "NULL" && [llength [$input_net getBTerms]]} {
+      set from_port 1
+    }
+    if {$from_port} {
+      set class port_input
+    } elseif {"port" in $sinks} {
+      set class port_output
+    } elseif {"scan" in $sinks} {
+      set class scan
+    } elseif {"sram" in $sinks} {
+      set class sram
+    } else {
+      set class register
+    }
+    dict incr classes $class
+  }
+  return $classes
+}

@@ -113,7 +113,7 @@ suppress_message STA 1212
 if {[catch {read_db $database} message]} {
   fail "cannot read the database $database: $message"
 }
-foreach lib [concat [liberty_files $corner [list $vt_main $vt_speed]] [macro_liberty_files]] {
+foreach lib [concat [liberty_files $corner [list $vt_main $vt_speed $vt_slow]] [macro_liberty_files]] {
   read_liberty $lib
 }
 set block [ord::get_db_block]

@@ -85,3 +85,9 @@ macro_mw.fakeram_256x64 = 2.0
 [[goal]]
 figure = "bench_sounding_cycles"
 max = 42000
+
+# outline fixed at RTL freeze: 52% utilization of the synthesized scan netlist at 1.3 to 1,
+# core 252.720 x 194.400 um inside a die of 257.040 x 198.720 um
+[[goal]]
+figure = "die_area_um2"
+max = 51080
