@@ -135,10 +135,11 @@ set route_dir $build_dir/route
 # sign-off times hold at TT as well, where the store's scan paths missed by more than at SS
 set route_corners {SS TT FF}
 # repair ahead of the one detailed route, with margins (ps, and percent of the slew limit) for what
-# the routed wires add to the global route's estimate
+# the routed wires add to the global route's estimate; on r23's layout, hold at FF came out up to
+# 20 ps worse once extracted on paths that met it at global route
 set route_setup_margin 20
 set route_slew_margin 20
-set route_hold_margin 10
+set route_hold_margin 25
 set min_clock_layer M4
 # capacity held back per layer in global routing: more on M2 and M3, which carry the pin access
 set layer_adjustment {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
