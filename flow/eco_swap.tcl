@@ -135,8 +135,9 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
   foreach target $targets {
     lassign $target endpoint stages
     foreach stage [lsort -real -decreasing -index 0 $stages] {
+      # escaped names, such as a register's, are not found; registers are never swapped
       set inst [$block findInst [lindex $stage 1]]
-      if {[dict exists $swapped [$inst getName]]} continue
+      if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} continue
       set twin [flavour_twin $inst $vt_slow]
       if {$twin eq ""} continue
       set before [hold_slack $endpoint]
@@ -171,8 +172,9 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
   foreach target $targets {
     lassign $target endpoint stages
     foreach stage [lsort -real -decreasing -index 0 $stages] {
+      # escaped names, such as a register's, are not found; registers are never swapped
       set inst [$block findInst [lindex $stage 1]]
-      if {[dict exists $swapped [$inst getName]]} continue
+      if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} continue
       set master [[$inst getMaster] getName]
       set before [setup_slack $endpoint]
       if {$before >= $swap_setup_margin} break
