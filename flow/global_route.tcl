@@ -18,12 +18,22 @@ foreach {layer adjustment} $layer_adjustment {
 
 global_route -congestion_iterations 100 -congestion_report_file $route_dir/congestion.rpt -verbose
 
-# Slew, setup and hold are repaired here, on the global route's parasitics at every corner that
-# sign-off times, with margins for what the routed wires add. The detailed route is the only one,
-# and the routed block then takes only swaps that keep every wire.
+# Slew, setup and hold are repaired here, at every corner that sign-off times, with margins for what
+# the routed wires add. The detailed route is the only one, and the routed block then takes only
+# swaps that keep every wire.
 estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+
+# With global-route parasitics the resizer routes every net that it changes again, on one thread,
+# and hold repair over 9,725 endpoints had placed no buffer in its first 10 minutes. The routed nets
+# therefore keep their global-route parasitics from a SPEF, and the nets that hold repair creates
+# are estimated from placement. The SPEF comes as one file for each corner.
+estimate_parasitics -global_routing -spef_file $route_dir/global_route.spef
+estimate_parasitics -placement
+foreach corner $route_corners {
+  read_spef -corner $corner $route_dir/global_route_$corner.spef
+}
 
 # The platform bars every *xp* cell, the delay cells among them. They give more hold delay for
 # their area than buffers, and buffers alone overflowed the west feedthrough strip's routing.
@@ -35,8 +45,7 @@ check_placement -verbose
 global_connect
 puts "hold cells: [hold_cell_classes]"
 
-# The resizer updates the route of each net that it changes on one thread (1,246 buffers once took
-# 75 minutes), so the block is routed again as a whole instead.
+# the block is routed again as a whole, for the detailed route's guides
 global_route -congestion_iterations 100 -congestion_report_file $route_dir/congestion_repair.rpt -verbose
 
 write_checkpoint $route_dir global_route
