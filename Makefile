@@ -139,14 +139,47 @@ $(BUILD)/final/final.odb: $(BUILD)/eco/swap.odb $(call sha,flow/finish.tcl flow/
 $(BUILD)/final/final.gds: $(BUILD)/final/final.odb $(call sha,flow/gds.sh)
 	$(call logged,bash flow/gds.sh $(BUILD)/final,$(BUILD)/final/gds.log)
 
-# hand-off views: SPEF, a timing view at SS and at FF (a session each), the abstract and the pin order
-handoff: $(BUILD)/final/handoff/$(DESIGN)_FF.lib
+# hand-off views from the final database: SPEF, abstract, pin order, a timing view at SS and at FF,
+# the SDC and timing reports of each mode, and the drop on each rail
+handoff: $(BUILD)/final/handoff/$(DESIGN).lef $(BUILD)/final/handoff/pin_order_west.txt \
+		$(BUILD)/final/handoff/$(DESIGN)_SS.lib $(BUILD)/final/handoff/$(DESIGN)_FF.lib \
+		$(BUILD)/final/handoff/timing/func/summary.txt $(BUILD)/final/handoff/timing/shift/summary.txt \
+		$(BUILD)/final/handoff/$(DESIGN)_func.sdc $(BUILD)/final/handoff/$(DESIGN)_shift.sdc \
+		$(BUILD)/final/handoff/ir/VDD.rpt $(BUILD)/final/handoff/ir/VSS.rpt
 
-$(BUILD)/final/handoff/$(DESIGN)_SS.lib: $(BUILD)/final/final.odb $(call sha,flow/handoff.tcl constraints/func.sdc)
-	$(call logged,env CORNER=SS $(OPENROAD) flow/handoff.tcl,$(BUILD)/final/handoff/handoff_SS.log)
+$(BUILD)/final/handoff/$(DESIGN)_SS.spef $(BUILD)/final/handoff/$(DESIGN)_TT.spef $(BUILD)/final/handoff/$(DESIGN)_FF.spef &: \
+		$(BUILD)/final/final.odb $(call sha,flow/handoff.tcl flow/load.tcl)
+	$(call logged,env STEP=spef $(OPENROAD) flow/handoff.tcl,$(BUILD)/final/handoff/spef.log)
 
-$(BUILD)/final/handoff/$(DESIGN)_FF.lib: $(BUILD)/final/handoff/$(DESIGN)_SS.lib
-	$(call logged,env CORNER=FF $(OPENROAD) flow/handoff.tcl,$(BUILD)/final/handoff/handoff_FF.log)
+$(BUILD)/final/handoff/$(DESIGN).lef: $(BUILD)/final/final.odb $(call sha,flow/handoff.tcl flow/load.tcl)
+	$(call logged,env STEP=abstract $(OPENROAD) flow/handoff.tcl,$(BUILD)/final/handoff/abstract.log)
+
+$(BUILD)/final/handoff/pin_order_west.txt $(BUILD)/final/handoff/pin_order_east.txt &: $(BUILD)/final/final.odb \
+		$(call sha,scripts/pin_order.tcl)
+	$(call logged,env DB=$(BUILD)/final/final.odb OUT=$(BUILD)/final/handoff $(OPENROAD) scripts/pin_order.tcl,$(BUILD)/final/handoff/pin_order.log)
+
+# one session for each corner: with several corners loaded, the fast view gets the slow clock-to-output
+$(BUILD)/final/handoff/$(DESIGN)_SS.lib $(BUILD)/final/handoff/$(DESIGN)_FF.lib: $(BUILD)/final/handoff/$(DESIGN)_%.lib: \
+		$(BUILD)/final/handoff/$(DESIGN)_%.spef $(call sha,flow/handoff.tcl flow/load.tcl constraints/func.sdc)
+	$(call logged,env STEP=liberty CORNER=$* $(OPENROAD) flow/handoff.tcl,$(BUILD)/final/handoff/liberty_$*.log)
+
+# timing of each mode at SS, TT and FF; the SDC of a mode is the one that its SS session wrote
+$(BUILD)/final/handoff/timing/func/summary.txt: $(BUILD)/final/handoff/$(DESIGN)_SS.spef \
+		$(call sha,scripts/timing_report.tcl flow/report.tcl constraints/func.sdc) $(SETTINGS)/reports.tcl
+	$(call logged,env MODE=func CORNERS="SS TT FF" DB=$(BUILD)/final/final.odb SPEF_DIR=$(BUILD)/final/handoff \
+		OUT=$(BUILD)/final/handoff/timing/func $(OPENROAD) scripts/timing_report.tcl,$(BUILD)/final/handoff/timing/func.log)
+
+$(BUILD)/final/handoff/timing/shift/summary.txt: $(BUILD)/final/handoff/$(DESIGN)_SS.spef \
+		$(call sha,scripts/timing_report.tcl flow/report.tcl constraints/shift.sdc) $(SETTINGS)/reports.tcl
+	$(call logged,env MODE=shift CORNERS="SS TT FF" DB=$(BUILD)/final/final.odb SPEF_DIR=$(BUILD)/final/handoff \
+		OUT=$(BUILD)/final/handoff/timing/shift $(OPENROAD) scripts/timing_report.tcl,$(BUILD)/final/handoff/timing/shift.log)
+
+$(BUILD)/final/handoff/$(DESIGN)_%.sdc: $(BUILD)/final/handoff/timing/%/summary.txt
+	cp $(BUILD)/final/handoff/timing/$*/constraints_SS.sdc $@
+
+$(BUILD)/final/handoff/ir/VDD.rpt $(BUILD)/final/handoff/ir/VSS.rpt: $(BUILD)/final/handoff/ir/%.rpt: \
+		$(BUILD)/final/handoff/$(DESIGN)_TT.spef $(call sha,flow/handoff.tcl flow/load.tcl constraints/func.sdc)
+	$(call logged,env STEP=ir NET=$* $(OPENROAD) flow/handoff.tcl,$(BUILD)/final/handoff/ir/$*.log)
 
 # sign-off of the whole block, then the project's own scripts on the final views; its checks run
 # side by side, SIGNOFF_JOBS at a time

@@ -134,17 +134,26 @@ Clock tree
 
 ``clk`` reaches about 10,600 flops, most of them behind about 200 clock gates: one for each register-file entry, each CORDIC stage, the channel store's registers, the second feedthrough stage, the quantizer's fields and the FIFO's registers. The tree is built from LVT buffers (BUFx4, BUFx8 and a BUFx12f root) on M5, whose resistance is well below the platform's default estimate. The SRAM clock pins are taken off the tree while it is built.
 
+The builder can also leave a tree buffer far from the loads that it drives. On r24's layout a BUFx12f east of the channel store drove the leaves of the west feedthrough strip over about 60 um of wire, and those registers were clocked 35 ps (SS) and 46 ps (FF) after the mean. Every tree buffer more than 30 um from the centre of its loads is therefore moved to that centre, unless it lies on a macro, before the leaves are balanced.
+
 The builder can cluster registers from both sides of a macro into one leaf, whose long wire then gives a slow clock edge. A leaf whose registers spread over more than 25 um is therefore cut at the widest gap between them, and the far part gets a buffer of the same size, fed from the net that feeds the leaf's own driver.
 
 The builder leaves the ungated registers about 100 ps ahead of the gated branches. Each leaf net more than 15 ps below the registers' mean arrival at SS therefore gets delay buffers ahead of its driver, one for about every 30 ps, and each leaf more than 30 ps above the mean moves its driver up one level, until every leaf is within those limits or six rounds have passed. A leaf driver moved up to a clock gate loads the gate, and every gate is an ICGx1 from synthesis, which the repair commands leave alone. After this balancing, each gate is therefore sized from ICGx1 up to ICGx5 until its output slew at SS is at most 60 ps, and the leaves are balanced again. Without that step a register-file entry's gate drove eight buffers at 400 ps of slew, and the leaves ranged from 455 to 649 ps. With it they range from 465 to 510 ps.
 
 The macros hold their inputs for 50 ps and launch their read data 218 ps after the clock, so they are clocked about 100 ps (SS) ahead of the registers' mean. Each macro gets a clock buffer of its own beside its clock pin, fed from the ungated tree net whose arrival is nearest to the mean less 100 ps, with 0.5 ps for each micron of wire to it counted against the net. Their write data and addresses come straight from registers, so the lead costs no setup that matters.
 
-Two steps follow, ahead of timing repair. The registers behind each interface are brought within 15 ps early and 25 ps late of the mean arrival, by delay buffers on the clock of an early register and, for a late one, a move to the input of its leaf buffer or, behind a clock gate, a move of the gate's clock up one level. The scan inputs and outputs of chains 0 to 14 and the core reset are timed on ``clk`` in functional mode as well, so the first and last flop of each such chain and the first stage of the core reset synchronizer count as port registers too. A clock gate whose enable comes from a port is not itself a port register, although its enable is a timing endpoint; its registers are. The budgets count from that mean and the port registers must stay within 50 ps of it. Routed wires moved them up to 20 ps beyond the placement estimate, so the eco stage aligns them once more on the extracted wires, to 30 ps early and 35 ps late. The scan chains are then restitched: each chain keeps its flops, now in runs that share one leaf clock net, so that chain neighbours see almost no skew and their shift paths need few hold buffers. The constraints are read again after these steps, so the port budgets count from the final tree's mean arrival.
+Two steps follow, ahead of timing repair. The registers behind each interface are brought near the mean arrival, by delay buffers on the clock of an early register and, for a late one, a move to the input of its leaf buffer or, behind a clock gate, a move of the gate's clock up one level. A register fed from an input port is held between 35 and 10 ps ahead of the mean at SS, and every other port register between 15 ps ahead and 25 ps behind it. An input's hold check sets its minimum delay of 0 against the register's clock, late-derated by 5%, so a register at the mean needs about 60 ps of data delay at SS and 40 ps at FF, and on r24's layout 4,762 of the 11,467 hold cells sat on input-port paths. Clocked early, the input registers need less of it, and their setup budget of 550 ps (feedthrough) or 400 ps (sounding) leaves the room. Leaves whose registers are all input registers are balanced to the same early window. The scan inputs and outputs of chains 0 to 14 and the core reset are timed on ``clk`` in functional mode as well, so the first and last flop of each such chain and the first stage of the core reset synchronizer count as port registers too. A clock gate whose enable comes from a port is not itself a port register, although its enable is a timing endpoint; its registers are. The budgets count from that mean and the port registers must stay within 50 ps of it. The scan chains are then restitched: each chain keeps its flops, now in runs that share one leaf clock net, so that chain neighbours see almost no skew and their shift paths need few hold buffers. The constraints are read again after these steps, so the port budgets count from the final tree's mean arrival.
 
-Repair on the routed database
------------------------------
+Repair ahead of the detailed route
+----------------------------------
 
-Hold is repaired last, on the routed database, because placement estimates miss the extracted wires by tens of picoseconds at FF. The routed database is extracted in a session of its own and written as a SPEF, which the eco stage reads for SS, TT and FF, since the resizer takes parasitics only from a SPEF. Extraction orders every wire of the database anew, and the detailed router misreads wires in that order, so the database that the eco stage edits must never be extracted. The stage aligns the port registers once more, then repairs slew with a margin of 10% of the limit, setup with a 10 ps margin and hold with a 10 ps margin at every corner. Ahead of the repairs every net is estimated from placement and the SPEF is read again on top, so routed nets keep their extracted values and the nets that the repairs create get a wire estimate. Without that estimate, hold cells were timed as if they drove bare pins, and once routed they cost 112 ps of setup at SS (run r19). The kit's delay cells (HB1xp67 to HB4xp67) are allowed for hold, although the platform bars every ``*xp*`` cell, because buffers alone crowded the west feedthrough strip beyond what global routing could route. Only the new and resized cells move in legalization. The nets on their pins lose their wires and get guides from a global route of their own, run on placement estimates and without critical nets. Every other net keeps the guides of the route stage. The eco route then removes every signal wire and routes the whole block again from those guides. A route that kept the unchanged wires would touch only the changed nets in its first passes, but each of those passes still visits the whole die, and on this block the router stopped in its third pass on a pin of an unchanged net that it found without an access point (run r15), so keeping the wires saved no time and did not finish.
+The block is routed in detail once. Hold is repaired twice before that: at the clock-tree stage on placement estimates at SS and FF with a 15 ps margin, and at the global-route stage on the global route's parasitics at SS, TT and FF with a 25 ps margin. The global-route stage first repairs slew with a margin of 20% of the limit and setup with a 20 ps margin, then hold, then setup again. Hold repair does not break setup where the estimate shows it. On r23's layout, hold at FF came out up to 20 ps worse once extracted on 100 endpoints outside the feedthrough that met it at global route, and the feedthrough inputs, which were then clocked late, missed by up to 31 ps. Those figures set the margin. The kit's delay cells (HB1xp67 to HB4xp67) are allowed for hold, although the platform bars every ``*xp*`` cell, because buffers alone crowded the west feedthrough strip beyond what global routing could route. The resizer would update the global route of every net that it changes on one thread, so the block is routed globally again as a whole after the repairs, and the detailed route follows those guides.
 
-The eco route changes wires that the repair timed from estimates, and on r23's layout it left setup 5.3 ps short at SS on three feedthrough inputs and four pins over the slew limit. The swap stage mends such last misses without touching a wire. The kit's LVT and SLVT cells of one name have the same pins and blockages and differ only in the implant layer, so a swap changes no route and needs only a new GDS. On every path within 10 ps of setup the stage swaps the slowest stage first, and keeps a swap only where the path gains and hold through the cell stays above 10 ps at SS, TT and FF. It then swaps the driver of every pin within 15 ps of the slew limit, under the same hold rule. The stage reads the eco route's wires from a SPEF that a session of its own extracts, so the final database carries no parasitics. It reads the constraints after the SPEF, because the port budgets count from the mean clock arrival as timed when the constraints are read. The eco stage reads them after its SPEF for the same reason. Read before it, they put the mean 14 ps early at SS on r23's layout (514.3 ps against sign-off's 528.4 ps), and the repair of the port paths was that much too lenient. A pin whose slew comes from the wire more than from its driver (place8138/A, 46 fF over about 110 um on r23's layout) needs a buffer on the wire, which the swap stage can't place. The eco stage's slew margin is there to catch such nets before the eco route, because the eco route moved wires enough to put four pins 1 to 6% over the limit on r23's layout.
+Swaps on the routed block
+-------------------------
+
+The routed block takes only swaps between cells of one name in another flavour. The kit's LVT, SLVT and RVT cells of one name have the same pins and blockages and differ only in the implant layer, so a swap changes no wire and needs only a new GDS. The routed database is extracted in a session of its own and written as a SPEF, which the swap stage reads for SS, TT and FF. The stage reads the constraints after the SPEF, because the port budgets count from the mean clock arrival as timed when the constraints are read, and the SPEF once more for the ports' loads.
+
+Hold comes first. On every path less than 5 ps above hold, the stage swaps cells to RVT, the slowest stage first, and keeps a swap only where the path gains and setup through the cell keeps 10 ps at every corner. On every path within 10 ps of setup it then swaps cells to SLVT, and keeps a swap only where the path gains and hold through the cell stays above 10 ps at every corner. Last, it swaps the driver of every pin within 15 ps of the slew limit to SLVT, under the same hold rule. A pin whose slew comes from the wire more than from its driver needs a buffer, which this stage can't place, and the slew margin of the global-route stage is there to avoid such pins.
+
+A repair with buffers on the extracted wires and a second detailed route of the whole block can still be run ahead of the swaps (``make signoff ECO_ROUTE=1``, ``flow/eco.tcl`` and ``flow/eco_route.tcl``). It costs about three hours more, since each pass of the detailed router visits the whole die even when only the changed nets are routed again, and it was the flow's last step up to run r24.

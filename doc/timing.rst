@@ -1,7 +1,7 @@
 Timing report
 =============
 
-``scripts/timing_report.tcl`` times one database of ``tomball_snd`` in functional mode at the SS and FF corners. It reports the worst slack of every path group, with the register file's read, bypass and write paths in groups of their own, the clock arrival at the registers behind each interface, the Vt mix, the utilization and the electrical violations.
+``scripts/timing_report.tcl`` times one database of ``tomball_snd`` in one mode at a list of corners, by default functional mode at SS and FF. It reports the worst slack of every path group, with the register file's read, bypass and write paths in groups of their own, the worst slack of the three segments of the feedthrough, the clock arrival at the registers behind each interface, the Vt mix, the utilization and the electrical violations. ``make handoff`` runs it on the final database in both modes at SS, TT and FF, and ``make own-checks`` runs it with the defaults on sign-off's parasitics.
 
 Running
 -------
@@ -21,26 +21,36 @@ Running
    * - ``OUT``
      - the folder for the reports
    * - ``SPEF_DIR``
-     - optional: a folder holding ``SS.spef`` and ``FF.spef``, a folder holding a single SPEF file, or one SPEF file, which then serves both corners
+     - optional: a folder holding a SPEF for each corner, named ``SS.spef`` or ``tomball_snd_SS.spef`` and so on, a folder holding a single SPEF file, or one SPEF file, which then serves every corner
+   * - ``MODE``
+     - optional: ``func`` (the default) with ``constraints/func.sdc``, or ``shift`` with ``constraints/shift.sdc``
+   * - ``CORNERS``
+     - optional: the corners, by default ``SS FF``
+   * - ``SESSIONS``
+     - optional: how many corners are timed at once, by default all of them
 
-The script starts one openroad session for each corner, each with half of the threads, and merges their results. A session never holds both corners, because the latency of a generated or divided clock then mixes them.
+The script starts one openroad session for each corner and merges their results. A session never holds two corners, because the latency of a generated or divided clock then mixes them. The threads are shared out among the sessions that run at once, and each session takes about 2 GB on the final database.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - contents
-   * - ``OUT/timing_SS.txt``, ``OUT/timing_FF.txt``
-     - the full report of each corner
+   * - ``OUT/timing_SS.txt`` and so on
+     - the full report of each corner, which ends with the worst path of each group and segment, for setup and for hold
    * - ``OUT/summary.txt``
-     - one short table for each corner: worst setup and hold slack of each group that has paths, the worst port-register distance from the mean for each clock, the electrical violation counts, the SLVT share and the utilization
-   * - ``OUT/timing_SS.log``, ``OUT/timing_FF.log``
+     - one short table for each corner: worst setup and hold slack of each group that has paths and of each feedthrough segment, the worst port-register distance from the mean for each clock, the insertion delay of each clock, the electrical violation counts, the SLVT share and the utilization
+   * - ``OUT/constraints_SS.sdc`` and so on
+     - the constraints as the timer holds them after reading, without the report's own path groups, written by ``write_sdc``
+   * - ``OUT/timing_SS.log`` and so on
      - the log of each session
 
 Timing setup
 ------------
 
-Each session reads the database, the corner's Liberty views of the LVT and SLVT cells, the SRAMs' typical views (derated by 10% in the constraints) and ``constraints/func.sdc``.
+Each session reads the database, the corner's Liberty views of the LVT, SLVT and RVT cells, the SRAMs' typical views (derated by 10% in the constraints) and the mode's constraints.
+
+OpenSTA passes no clock edge through an ICG whose test enable is held at 1, because of the condition on the gate's clock arc in the kit's sequential views. In shift mode the session therefore reads copies of those views without that condition, written to ``OUT/liberty_SS/`` and so on, so that the gated registers are clocked as sign-off clocks them. Functional mode reads the kit's views unchanged.
 
 The clock tree is taken as built when at least half of the register clock pins are driven by a buffer or an inverter. The constraints are then read with ``clock_tree_built`` set, so that clocks are propagated and port budgets count from the mean clock arrival. Otherwise the clocks are ideal, and the report says so.
 
@@ -50,31 +60,57 @@ Report
 ------
 
 Path groups
-   For each group, the worst setup and hold slack, the total negative slack, the number of failing endpoints, and the start and end point of the worst path. The full worst path of each group and check closes the report, with its clock paths expanded.
+   For each group, the worst setup and hold slack, the total negative slack, the number of failing endpoints, and the start and end point of the worst path. The register-file groups are made by ``define_regfile_groups`` from the patterns in the reports section of ``flow/config.tcl``. A start point named by a register is its clock pin, and an end point named by a register is any of its data pins.
 
    .. list-table::
       :header-rows: 1
 
       * - group
-        - paths
+        - start points
+        - end points
       * - ``regfile_read``
-        - from the register file's entries and the sequencer's read addresses to the CORDIC input registers
+        - the entries (``u_engine.u_regfile.entry_data*``) and the sequencer's read addresses (``u_engine.u_sequencer.read_addr*``)
+        - the CORDIC input registers (``u_engine.u_vectoring.input_*``, ``u_engine.u_rotation_real.input_*``, ``u_engine.u_rotation_imaginary.input_*``)
       * - ``regfile_bypass``
-        - from the sequencer's write addresses, enables and sources to the CORDIC input registers
+        - the sequencer's write addresses, enables and sources (``u_engine.u_sequencer.write_addr*``, ``write_enable*``, ``write_source*``)
+        - the CORDIC input registers
       * - ``regfile_write``
-        - from the CORDIC output registers to the entries
+        - the CORDIC output registers (``u_engine.u_vectoring.out_*``, ``u_engine.u_rotation_real.out_*``, ``u_engine.u_rotation_imaginary.out_*``)
+        - the entries
       * - ``clk``, ``pclk``
         - every other path captured by the clock
+        -
       * - ``path delay``
         - crossings and resets under ``set_max_delay``, which have no hold check
+        -
       * - ``asynchronous``, ``gated clock``, ``unconstrained``
         - the timer's own groups, listed with "no path" where they are empty
+        -
+
+Feedthrough segments
+   The worst setup and hold slack of each segment of the two-stage feedthrough, with its start and end point. The second stage's registers are ``u_feedthrough.out_data*`` and ``u_feedthrough.out_valid``, and its clock gate is ``u_feedthrough.u_stage2_gate``. The end points are data pins, because the scan chains also run between the two stages.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - segment
+        - start points
+        - end points
+      * - ``ft_input``
+        - ports ``ft_in_data*`` and ``ft_in_valid``
+        - the D pins of ``u_feedthrough.stage1_*``
+      * - ``ft_stages``
+        - ``u_feedthrough.stage1_*``
+        - the D pins of ``u_feedthrough.out_*`` and the enable of the second stage's clock gate
+      * - ``ft_output``
+        - ``u_feedthrough.out_*``
+        - ports ``ft_out_data*`` and ``ft_out_valid``
 
 Register clock arrival
-   For each clock, the number of registers and their mean, earliest and latest clock arrival. The arrival of a register is the latency of the rising edge at its clock pin, midway between early and late. SRAMs are left out.
+   For each clock, the number of registers and their mean, earliest and latest clock arrival. The arrival of a register is the latency of the rising edge at its clock pin, midway between early and late. SRAMs are left out. The summary gives each clock's mean and the earliest and latest arrival over all port registers, which is the insertion delay that the chip's tree balances against.
 
 Port registers
-   For each interface (``snd_*``, ``ft_in_*``, ``ft_out_*``, ``fb_*``, ``apb_*``, the scan inputs and each reset pin) and direction, the registers that its inputs reach or that drive its outputs through logic, their earliest and latest arrival, the spread, and the largest distance from the mean arrival of their clock. A row whose distance exceeds the larger of 5% of the clock period and 30 ps (50 ps on ``clk``, 500 ps on ``pclk``) is marked "over". The scan outputs are left out, because ``scan_en`` gates them off in functional mode. With ideal clocks every arrival is 0.
+   For each interface (``snd_*``, ``ft_in_*``, ``ft_out_*``, ``fb_*``, ``apb_*``, the scan inputs and each reset pin) and direction, the registers that its inputs reach or that drive its outputs through logic, their earliest and latest arrival, the spread, and the largest distance from the mean arrival of their clock. A row whose distance exceeds the larger of 5% of the clock period and 30 ps (50 ps on ``clk`` in functional mode) is marked "over". The scan outputs are left out, because ``scan_en`` gates them off in functional mode. With ideal clocks every arrival is 0.
 
 Vt mix
    Standard cells of each flavour, taps, fillers and decaps aside, and the SLVT share against its limit of 32% of the cells.
@@ -85,7 +121,53 @@ Utilization
 Electrical
    The number of pins over the slew, capacitance and fanout limits of the Liberty and the constraints, and the list of them.
 
+Register-file and feedthrough slack
+-----------------------------------
+
+Worst slack in functional mode, from the final database of run r24 (commit 33209a0) and its extracted parasitics, which equal sign-off's. ``make handoff`` writes the same table for SS, TT and FF to ``build/tomball_snd/final/handoff/timing/func/summary.txt``, and the worst path of each row to ``timing_SS.txt``, ``timing_TT.txt`` and ``timing_FF.txt`` beside it.
+
+.. list-table:: Worst slack, run r24, commit 33209a0 (ps)
+   :header-rows: 1
+
+   * - group or segment
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - ``regfile_read``
+     - +81.6
+     - +53.1
+     - +460.9
+     - +22.2
+   * - ``regfile_bypass``
+     - +88.9
+     - +121.4
+     - +450.2
+     - +42.9
+   * - ``regfile_write``
+     - +203.5
+     - +85.8
+     - +551.8
+     - +39.1
+   * - ``ft_input``
+     - +10.2
+     - +57.7
+     - +196.4
+     - +21.6
+   * - ``ft_stages``
+     - +439.6
+     - +88.7
+     - +591.9
+     - +40.6
+   * - ``ft_output``
+     - +238.3
+     - +85.8
+     - +335.0
+     - +36.4
+
+The worst setup path of ``regfile_read`` at SS runs from the sequencer's read address (``read_addr[0]``) through the read decode and multiplexer into ``u_engine.u_rotation_real.input_y[16]``, and that of ``regfile_bypass`` from ``write_addr[6]`` into the same register. The feedthrough's input segment holds the block's worst setup path at both corners (``ft_in_data[357]`` at SS, ``ft_in_valid`` at FF). None of these paths passes through an SRAM.
+
 Failures
 --------
 
-The script exits non-zero and writes no summary when a part of the report can't be made: ``DB`` or ``OUT`` unset, a database that can't be read, a corner without a SPEF file or with a loaded net left unannotated, a cell without a timing view at the corner, a register-file or clock group without a setup or hold path, a clock that reaches no register, an interface with no port or with ports that reach no register, or a cell of no known Vt flavour. The corner's report then says what could not be made. Negative slack and values over a limit are reported and do not fail the script.
+The script exits non-zero and writes no summary when a part of the report can't be made: ``DB`` or ``OUT`` unset, an unknown mode, a database that can't be read, a corner without a SPEF file or with a loaded net left unannotated, a cell without a timing view at the corner, a clock group without a setup or hold path, a clock that reaches no register, an interface with no port or with ports that reach no register, or a cell of no known Vt flavour. In functional mode a register-file group or a feedthrough segment without a setup or hold path fails the script too, and in shift mode a sequential view without the clock gate's condition does. The corner's report then says what could not be made. Negative slack and values over a limit are reported and do not fail the script.

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] .. flow config.tcl]
 source [file join [file dirname [info script]] .. flow report.tcl]
 
-set report_corners {SS FF}
+set report_corners [expr {[info exists ::env(CORNERS)] && $::env(CORNERS) ne "" ? $::env(CORNERS) : {SS FF}}]
+set mode [expr {[info exists ::env(MODE)] && $::env(MODE) ne "" ? $::env(MODE) : "func"}]
 set interfaces {snd_* ft_in_* ft_out_* fb_* apb_* scan_in* rst_n presetn}
 
 proc fail {message} {
@@ -16,6 +17,11 @@ foreach name {DB OUT} {
 }
 set database $::env(DB)
 set out_dir $::env(OUT)
+set mode_constraints [dict create func $sdc_func shift $sdc_shift]
+if {![dict exists $mode_constraints $mode]} {
+  fail "MODE is $mode, not one of [join [dict keys $mode_constraints] {, }]"
+}
+set constraints [dict get $mode_constraints $mode]
 
 # one openroad session for each corner, since a generated or divided clock's latency mixes the
 # corners of a session that holds both
@@ -24,7 +30,7 @@ if {![info exists ::env(TIMING_REPORT_CORNER)]} {
     fail "cannot read the database $database"
   }
 
-  # a folder of SS.spef and FF.spef, or one file for both corners
+  # a folder of a SPEF for each corner, named CORNER.spef or DESIGN_CORNER.spef, or one file for all
   set spef_files {}
   if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
     set spef_path $::env(SPEF_DIR)
@@ -34,31 +40,42 @@ if {![info exists ::env(TIMING_REPORT_CORNER)]} {
         dict set spef_files $corner $spef_path
       } elseif {[file isfile $spef_path/$corner.spef]} {
         dict set spef_files $corner $spef_path/$corner.spef
+      } elseif {[file isfile $spef_path/${design}_$corner.spef]} {
+        dict set spef_files $corner $spef_path/${design}_$corner.spef
       } elseif {[llength $single] == 1 && [file rootname [file tail [lindex $single 0]]] ni $report_corners} {
         dict set spef_files $corner [lindex $single 0]
       } else {
-        fail "no $corner.spef in $spef_path, which must hold one file for each corner or a single one for both"
+        fail "no $corner.spef in $spef_path, which must hold one file for each corner or a single one for all"
       }
     }
   }
 
   file mkdir $out_dir
   file delete $out_dir/summary.txt
-  set session_threads [expr {max(1, [thread_count] / [llength $report_corners])}]
-  set sessions {}
-  foreach corner $report_corners {
-    file delete $out_dir/timing_$corner.txt $out_dir/summary_$corner.txt
+  set parallel [expr {[info exists ::env(SESSIONS)] && $::env(SESSIONS) ne "" ? $::env(SESSIONS) : [llength $report_corners]}]
+  set parallel [expr {max(1, min($parallel, [llength $report_corners]))}]
+  set session_threads [expr {max(1, [thread_count] / $parallel)}]
+  set ended {}
+  set running {}
+  foreach corner [concat $report_corners [lrepeat $parallel {}]] {
+    if {[llength $running] == $parallel || ($corner eq "" && [llength $running])} {
+      set running [lassign $running first]
+      lassign $first done session
+      dict set ended $done [catch {close $session}]
+    }
+    if {$corner eq ""} continue
+    file delete $out_dir/timing_$corner.txt $out_dir/summary_$corner.txt $out_dir/constraints_$corner.sdc
     set ::env(TIMING_REPORT_CORNER) $corner
     set ::env(TIMING_REPORT_SPEF) [expr {[dict exists $spef_files $corner] ? [dict get $spef_files $corner] : ""}]
     # the pipe is opened for writing, since the session's output goes to its log; closing it waits
     # for the session and raises its failure
-    dict set sessions $corner [open |[list openroad -no_init -no_splash -exit -threads $session_threads \
-      [info script] >& $out_dir/timing_$corner.log] w]
+    lappend running [list $corner [open |[list openroad -no_init -no_splash -exit -threads $session_threads \
+      [info script] >& $out_dir/timing_$corner.log] w]]
   }
 
   set failed {}
-  dict for {corner session} $sessions {
-    if {![catch {close $session}]} continue
+  dict for {corner status} $ended {
+    if {!$status} continue
     set log [open $out_dir/timing_$corner.log]
     set causes {}
     foreach line [split [read $log] \n] {
@@ -77,7 +94,7 @@ if {![info exists ::env(TIMING_REPORT_CORNER)]} {
   }
 
   set summary [open $out_dir/summary.txt w]
-  puts $summary "$design, functional mode, $database\n"
+  puts $summary "$design, $mode mode, $database\n"
   foreach corner $report_corners {
     set part [open $out_dir/summary_$corner.txt]
     puts -nonewline $summary [read $part]
@@ -113,7 +130,34 @@ suppress_message STA 1212
 if {[catch {read_db $database} message]} {
   fail "cannot read the database $database: $message"
 }
-foreach lib [concat [liberty_files $corner [list $vt_main $vt_speed $vt_slow]] [macro_liberty_files]] {
+set libs [concat [liberty_files $corner [list $vt_main $vt_speed $vt_slow]] [macro_liberty_files]]
+
+# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, under the
+# condition on the gate's clock arc, so shift mode reads copies of the sequential views without it
+if {$mode eq "shift"} {
+  set lib_copies $out_dir/liberty_$corner
+  file mkdir $lib_copies
+  set changed 0
+  set libs [lmap lib $libs {
+    if {![string match *_SEQ_* [file tail $lib]]} {
+      set lib
+    } else {
+      set input [open $lib]
+      set text [read $input]
+      close $input
+      incr changed [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+      set copy $lib_copies/[file tail $lib]
+      set output [open $copy w]
+      puts -nonewline $output $text
+      close $output
+      set copy
+    }
+  }]
+  if {!$changed} {
+    fail "no clock gate arc with a test-enable condition in the $corner sequential views"
+  }
+}
+foreach lib $libs {
   read_liberty $lib
 }
 set block [ord::get_db_block]
@@ -214,8 +258,12 @@ if {$spef ne ""} {
 # the SDC's port budgets measure the mean clock arrival with the parasitics loaded, and the timer
 # keeps each net's reduced model through a later set_load, so the parasitics go in on both sides
 load_parasitics
-read_sdc $sdc_func
+read_sdc $constraints
 load_parasitics
+
+# the constraints as the timer holds them, ahead of the report's own path groups
+write_sdc -no_timestamp -digits 3 $out_dir/constraints_$corner.sdc
+
 set ::sta_recovery_removal_checks_enabled 1
 set ::sta_gated_clock_checks_enabled 1
 define_regfile_groups
@@ -249,10 +297,10 @@ if {$spef ne ""} {
 }
 
 set file [open $report_file w]
-puts $file "$design timing at $corner, functional mode"
+puts $file "$design timing at $corner, $mode mode"
 puts $file ""
 puts $file "database     $database"
-puts $file "constraints  $sdc_func"
+puts $file "constraints  $constraints"
 puts $file "clocks       $clock_state"
 puts $file "parasitics   $parasitics_state"
 close $file
@@ -263,7 +311,12 @@ set timed {}
 note "\nPath groups (ps)\n"
 note [format "%-16s %-6s %10s %12s %8s  %s" group check WNS TNS failing "worst path"]
 set clock_names [lmap clock [all_clocks] {get_name $clock}]
-set required [concat regfile_read regfile_bypass regfile_write $clock_names]
+# the register-file groups and the feedthrough segments are functional paths, so only functional
+# mode requires them
+set required $clock_names
+if {$mode eq "func"} {
+  lappend required regfile_read regfile_bypass regfile_write
+}
 set groups {regfile_read regfile_bypass regfile_write}
 foreach group [lsort [sta::path_group_names]] {
   if {$group ni $groups} {
@@ -300,6 +353,48 @@ foreach group $groups {
   }
   if {$worst_of_group ne {- -}} {
     lappend summary_rows [list $group {*}$worst_of_group]
+  }
+}
+
+# Feedthrough segments: the input ports to the first stage, the first stage to the second (out_data
+# and out_valid) and to the second stage's clock gate, and the second stage to the output ports.
+# The ends are data pins, since the scan chains also run from one stage into the other.
+set segments [dict create \
+  ft_input [list [get_ports {ft_in_data* ft_in_valid}] [get_pins u_feedthrough.stage1_*/D]] \
+  ft_stages [list [get_cells u_feedthrough.stage1_*] [concat [get_pins u_feedthrough.out_*/D] [get_pins u_feedthrough.u_stage2_gate.*/ENA]]] \
+  ft_output [list [get_cells u_feedthrough.out_*] [get_ports {ft_out_data* ft_out_valid}]]]
+note "\nFeedthrough segments (ps)\n"
+note [format "%-16s %-6s %10s %8s  %s" segment check WNS ends "worst path"]
+foreach {segment ends} $segments {
+  lassign $ends from_points to_points
+  if {![llength $from_points] || ![llength $to_points]} {
+    missing "$segment has no start or end point in the netlist"
+    continue
+  }
+  set worst_of_segment {}
+  foreach check {setup hold} side {max min} {
+    set worst {}
+    foreach path [find_timing_paths -from $from_points -to $to_points -path_delay $side -group_path_count 1 -sort_by_slack] {
+      if {![llength $worst] || [get_property $path slack] < [get_property $worst slack]} {
+        set worst $path
+      }
+    }
+    if {![llength $worst]} {
+      if {$mode eq "func"} {
+        missing "$segment has no $check path"
+      } else {
+        note [format "%-16s %-6s %10s" $segment $check "no path"]
+      }
+      lappend worst_of_segment -
+      continue
+    }
+    note [format "%-16s %-6s %10.1f %8d  %s -> %s" $segment $check [get_property $worst slack] [llength $to_points] \
+      [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+    lappend worst_of_segment [format %.1f [get_property $worst slack]]
+    lappend timed [list $segment $side]
+  }
+  if {$worst_of_segment ne {- -}} {
+    lappend summary_rows [list $segment {*}$worst_of_segment]
   }
 }
 
@@ -353,6 +448,7 @@ foreach clock $clock_names {
 note "\nPort registers (ps), limit the larger of 5% of the period and 30 ps from the mean\n"
 note [format "%-9s %-7s %-6s %9s %9s %9s %8s %10s %7s" interface side clock registers earliest latest spread "from mean" limit]
 set port_skew {}
+set port_registers {}
 foreach interface $interfaces {
   set ports [get_ports -quiet $interface]
   if {![llength $ports]} {
@@ -373,6 +469,7 @@ foreach interface $interfaces {
       if {[dict exists $arrivals $name]} {
         lassign [dict get $arrivals $name] clock time
         dict lappend by_clock $clock $time
+        dict set port_registers $clock $name $time
       }
     }
     if {![dict size $by_clock]} {
@@ -443,8 +540,15 @@ note [format "slew %d, capacitance %d, fanout %d" {*}$violations]
 note "\nWorst paths"
 foreach entry $timed {
   lassign $entry group side
-  report_checks -path_group [list $group] -path_delay $side -format full_clock_expanded -fields {slew capacitance fanout} \
-    -digits 1 >> $report_file
+  if {[dict exists $segments $group]} {
+    lassign [dict get $segments $group] from_points to_points
+    note "\n$group, [expr {$side eq "max" ? "setup" : "hold"}]"
+    report_checks -from $from_points -to $to_points -path_delay $side -format full_clock_expanded \
+      -fields {slew capacitance fanout} -digits 1 >> $report_file
+  } else {
+    report_checks -path_group [list $group] -path_delay $side -format full_clock_expanded -fields {slew capacitance fanout} \
+      -digits 1 >> $report_file
+  }
 }
 
 # summary rows
@@ -461,6 +565,12 @@ dict for {clock found} $port_skew {
   } else {
     puts $file [format "  %-22s %10s" "port skew $clock" ideal]
   }
+}
+dict for {clock registers} $port_registers {
+  set times [dict values $registers]
+  puts $file [format "  %-22s mean %.1f of %d registers, port registers %.1f to %.1f (%d)" "insertion $clock (ps)" \
+    [dict get $means $clock] [llength [lmap {name found} $arrivals {expr {[lindex $found 0] eq $clock ? 1 : [continue]}}]] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
 }
 puts $file [format "  %-22s %d slew, %d capacitance, %d fanout" electrical {*}$violations]
 puts $file [format "  %-22s %.1f%% of %d cells, limit %.0f%%" SLVT [expr {100 * $speed_share}] $cell_count [expr {100 * $speed_share_limit}]]
