@@ -41,6 +41,15 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$vt_main]
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 detailed_placement -max_displacement $max_displacement
+
+# Legalizing thousands of hold cells moves cells and stretches their wires, and in run r25 the
+# routed block then had 20 pins over the slew limit, up to 572 ps at the end of a 176 um wire and on
+# hold cells among others. Slew is therefore repaired again on the legal placement, ahead of the
+# last global route, with every net estimated from placement, since the SPEF holds the wires from
+# before the moves.
+estimate_parasitics -placement
+repair_design -slew_margin $route_slew_margin
+detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 global_connect
 puts "hold cells: [hold_cell_classes]"
