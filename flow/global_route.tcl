@@ -41,21 +41,24 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$vt_main]
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 detailed_placement -max_displacement $max_displacement
-
-# Legalizing thousands of hold cells moves cells and stretches their wires, and in run r25 the
-# routed block then had 20 pins over the slew limit, up to 572 ps at the end of a 176 um wire and on
-# hold cells among others. Slew is therefore repaired again on the legal placement, ahead of the
-# last global route, with every net estimated from placement, since the SPEF holds the wires from
-# before the moves.
-estimate_parasitics -placement
-repair_design -slew_margin $route_slew_margin
-detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 global_connect
 puts "hold cells: [hold_cell_classes]"
 
-# the block is routed again as a whole, for the detailed route's guides
+# the block is routed again as a whole
 global_route -congestion_iterations 100 -congestion_report_file $route_dir/congestion_repair.rpt -verbose
+
+# Legalizing thousands of hold cells moves cells and stretches their wires. In run r25 the last
+# global route showed 24 pins over the slew limit, and the routed block 20, up to 572 ps at the end
+# of a 176 um wire and on hold cells among others. Slew is repaired once more on this route, and the
+# few changed nets are routed incrementally.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -congestion_report_file $route_dir/congestion_slew.rpt
+check_placement -verbose
+global_connect
 
 write_checkpoint $route_dir global_route
 write_guides $route_dir/global_route.guide
