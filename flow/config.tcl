@@ -181,7 +181,7 @@ set port_early_limit 15
 set port_late_limit 25
 # Registers fed from an input port are clocked early, since an input's hold check sets its minimum
 # delay of 0 against their clock and the late derate (ps from the mean at SS).
-set port_input_window {-35 -10}
+set port_input_window {-25 -5}
 # tree buffers farther than this (um) from the centre of their loads move there
 set clock_buffer_offset_limit 30
 set port_rounds 8
