@@ -142,12 +142,12 @@ The builder leaves the ungated registers about 100 ps ahead of the gated branche
 
 The macros hold their inputs for 50 ps and launch their read data 218 ps after the clock, so they are clocked about 100 ps (SS) ahead of the registers' mean. Each macro gets a clock buffer of its own beside its clock pin, fed from the ungated tree net whose arrival is nearest to the mean less 100 ps, with 0.5 ps for each micron of wire to it counted against the net. Their write data and addresses come straight from registers, so the lead costs no setup that matters.
 
-Two steps follow, ahead of timing repair. The registers behind each interface are brought near the mean arrival, by delay buffers on the clock of an early register and, for a late one, a move to the input of its leaf buffer or, behind a clock gate, a move of the gate's clock up one level. A register fed from an input port is held between 35 and 10 ps ahead of the mean at SS, and every other port register between 15 ps ahead and 25 ps behind it. An input's hold check sets its minimum delay of 0 against the register's clock, late-derated by 5%, so a register at the mean needs about 60 ps of data delay at SS and 40 ps at FF, and on r24's layout 4,762 of the 11,467 hold cells sat on input-port paths. Clocked early, the input registers need less of it, and their setup budget of 550 ps (feedthrough) or 400 ps (sounding) leaves the room. Leaves whose registers are all input registers are balanced to the same early window. The scan inputs and outputs of chains 0 to 14 and the core reset are timed on ``clk`` in functional mode as well, so the first and last flop of each such chain and the first stage of the core reset synchronizer count as port registers too. A clock gate whose enable comes from a port is not itself a port register, although its enable is a timing endpoint; its registers are. The budgets count from that mean and the port registers must stay within 50 ps of it. The scan chains are then restitched: each chain keeps its flops, now in runs that share one leaf clock net, so that chain neighbours see almost no skew and their shift paths need few hold buffers. The constraints are read again after these steps, so the port budgets count from the final tree's mean arrival.
+Two steps follow, ahead of timing repair. The registers behind each interface are brought near the mean arrival, by delay buffers on the clock of an early register and, for a late one, a move to the input of its leaf buffer or, behind a clock gate, a move of the gate's clock up one level. A register fed from an input port is held between 25 and 5 ps ahead of the mean at SS, and every other port register between 15 ps ahead and 25 ps behind it. An input's hold check sets its minimum delay of 0 against the register's clock, late-derated by 5%, so a register at the mean needs about 60 ps of data delay at SS and 40 ps at FF, and on r24's layout 4,762 of the 11,467 hold cells sat on input-port paths. Clocked early, the input registers need less of it, and their setup budget of 550 ps (feedthrough) or 400 ps (sounding) leaves the room. Leaves whose registers are all input registers are balanced to the same early window. The scan inputs and outputs of chains 0 to 14 and the core reset are timed on ``clk`` in functional mode as well, so the first and last flop of each such chain and the first stage of the core reset synchronizer count as port registers too. A clock gate whose enable comes from a port is not itself a port register, although its enable is a timing endpoint; its registers are. The budgets count from that mean and the port registers must stay within 50 ps of it. The scan chains are then restitched: each chain keeps its flops, now in runs that share one leaf clock net, so that chain neighbours see almost no skew and their shift paths need few hold buffers. The constraints are read again after these steps, so the port budgets count from the final tree's mean arrival.
 
 Repair ahead of the detailed route
 ----------------------------------
 
-The block is routed in detail once. Hold is repaired twice before that: at the clock-tree stage on placement estimates at SS and FF with a 15 ps margin, and at the global-route stage on the global route's parasitics at SS, TT and FF with a 25 ps margin. The global-route stage first repairs slew with a margin of 20% of the limit and setup with a 20 ps margin, then hold, then setup again. Hold repair does not break setup where the estimate shows it. On r23's layout, hold at FF came out up to 20 ps worse once extracted on 100 endpoints outside the feedthrough that met it at global route, and the feedthrough inputs, which were then clocked late, missed by up to 31 ps. Those figures set the margin. The kit's delay cells (HB1xp67 to HB4xp67) are allowed for hold, although the platform bars every ``*xp*`` cell, because buffers alone crowded the west feedthrough strip beyond what global routing could route. The resizer would update the global route of every net that it changes on one thread, so the block is routed globally again as a whole after the repairs, and the detailed route follows those guides.
+The block is routed in detail once. Hold is repaired twice before that: at the clock-tree stage on placement estimates at SS and FF with a 15 ps margin, and at the global-route stage on the global route's parasitics at SS, TT and FF with a 25 ps margin. The global-route stage first repairs slew with a margin of 20% of the limit and setup with a 20 ps margin, then hold, then setup again. The hold cells are then legalized, the block is routed globally again, and slew is repaired once more on that route, because legalizing thousands of hold cells stretches wires (run r25). Hold repair does not break setup where the estimate shows it. On r23's layout, hold at FF came out up to 20 ps worse once extracted on 100 endpoints outside the feedthrough that met it at global route, and the feedthrough inputs, which were then clocked late, missed by up to 31 ps. Those figures set the margin. The kit's delay cells (HB1xp67 to HB4xp67) are allowed for hold, although the platform bars every ``*xp*`` cell, because buffers alone crowded the west feedthrough strip beyond what global routing could route. The resizer would update the global route of every net that it changes on one thread, so the block is routed globally again as a whole after the repairs, and the detailed route follows those guides.
 
 Swaps on the routed block
 -------------------------

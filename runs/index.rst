@@ -15,6 +15,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - overflow
      - DRC
      - area (um2)
+     - wall time
      - record
    * - r01
      - b82c35c
@@ -25,6 +26,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - 
      - 24,197 (cells 10,216, macros 13,981)
+     - 
      - ``r01_trial_synthesis.rst``
    * - r02
      - b82c35c
@@ -35,6 +37,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - none (estimate)
      - 
      - 25,458 of a 48,251 core (52.8%)
+     - 
      - ``r02_placement.rst``
    * - r03
      - b3e5ca6
@@ -45,6 +48,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - 
      - 27,091 (56.1%); 106,452 cells
+     - 
      - ``r03_clock_tree.rst``
    * - r03 (port alignment)
      - ba6a88d
@@ -55,6 +59,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - 
      - 27,156 (56.3%); 107,354 cells
+     - 
      - ``r03_clock_tree.rst``
    * - r04
      - b3e5ca6
@@ -65,6 +70,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - none
      - 
      - 27,352 (56.7%); 109,002 cells
+     - 
      - ``r04_global_route.rst``
    * - r05
      - b3e5ca6 (flow), 108bd03 (record)
@@ -74,6 +80,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - none
      - 1,721 after three iterations
+     - 
      - 
      - ``r05_detailed_route.rst``
    * - r03 (chains by leaf clock)
@@ -85,6 +92,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - 
      - 26,844 (55.6%); 102,961 cells
+     - 
      - ``r03_clock_tree.rst``
    * - r06
      - 03e54ce
@@ -95,6 +103,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - none
      - 
      - 27,080 (56.1%); 104,938 cells
+     - 
      - ``r06_global_route_fourth_tree.rst``
    * - r07
      - 1fadf97 (stock tree), e7ff155 (balanced tree)
@@ -105,6 +114,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - 
      - 27,113 (55.2%); 102,666 cells; 11,539 hold buffers (19,552 with the stock tree)
+     - 
      - ``r07_balanced_tree.rst``
    * - r08
      - e74a0a0
@@ -115,6 +125,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - none (23.5% usage)
      - 
      - 27,196 (55.4%); 102,972 cells
+     - 
      - ``r08_route.rst``
    * - r08 (detailed route)
      - e74a0a0
@@ -125,6 +136,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - none after seven iterations (16,276 after the first)
      - 727,442 um of wire, 948,142 vias; 137,339 fillers
+     - 
      - ``r08_route.rst``
    * - r09
      - e74a0a0 (finish from the detailed route, no eco stage)
@@ -135,6 +147,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - 0 (router and deck)
      - 13,039 um2 of cells, 55.4%; SIGNOFF FAIL: rtl, slack, clocks, electrical
+     - 
      - ``r09_signoff.rst``
    * - r10
      - 8a25be2
@@ -142,6 +155,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - 
      - 816 hold endpoints repaired with 2,608 buffers (before rerouting)
+     - 
      - 
      - 
      - 
@@ -155,6 +169,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - 
      - last trial passes the check; 77,675 cells against 88,809 (not adopted)
+     - 
      - ``r11_rtl_check_trials.rst``
    * - r12
      - 2b40861, 8c8fad6 (scratch copies of the eco stage)
@@ -163,6 +178,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - 814 hold endpoints repaired with 982 cells (2,909 with buffers alone)
      - none with delay cells; 934 gcells over with buffers alone
+     - 
      - 
      - 
      - ``r12_eco_trials.rst``
@@ -175,6 +191,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - 
      - 27,145 (55.3%); 103,006 cells; 11,786 hold buffers; 46 leaf splits
+     - 
      - ``r13_clean_run.rst``
    * - r13 (global route)
      - a2f92c6, clean checkout
@@ -185,6 +202,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - none (23.4% usage)
      - 
      - 27,222 (55.4%); 103,286 cells
+     - 
      - ``r13_clean_run.rst``
    * - r13 (detailed route)
      - a2f92c6, clean checkout
@@ -195,6 +213,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - none after seven iterations (15,863 after the first)
      - 726,440 um of wire, 948,705 vias
+     - 
      - ``r13_clean_run.rst``
    * - r13 (sign-off)
      - a2f92c6, eco stage of bb6e6a8 stopped, finish from the detailed route
@@ -205,6 +224,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - 0 (router and deck)
      - 13,065 um2 of cells, 55.4%; SIGNOFF FAIL: clocks (port skew), slack (hold), electrical, rtl
+     - 
      - ``r13_clean_run.rst``
    * - r14
      - 970acb9
@@ -214,6 +234,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - 0 (changed nets)
      - 2,708,313 after the first pass, from wires misread after extraction
+     - 
      - 
      - ``r14_eco_route_trials.rst``
    * - r15
@@ -225,6 +246,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 0
      - 0 (router, route stage)
      - 
+     - 
      - ``r15_clean_run.rst``
    * - r16
      - 12daaea
@@ -234,6 +256,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - 0 (changed nets)
      - 0 (router, eco stage, not saved)
+     - 
      - 
      - ``r16_eco_full_route.rst``
    * - r17
@@ -245,6 +268,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - 
      - 24,695 (placement, core 246.240 x 190.080 um)
+     - 
      - ``r17_synthesis_trial.rst``
    * - r18
      - 7b27f0b
@@ -255,6 +279,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 0
      - 
      - 27,473 (global route)
+     - 
      - ``r18_hold_at_global_route.rst``
    * - r19
      - 3f1fea3
@@ -265,6 +290,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - 0 (router, eco stage; DRC 0)
      - 27,159 (cells 13,178, macros 13,981)
+     - 
      - ``r19_eco_route.rst``
    * - r20
      - 486845b
@@ -275,6 +301,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - 
      - 25,979 (placement)
+     - 
      - ``r20_register_check_synthesis.rst``
    * - r21
      - 47298fe
@@ -285,6 +312,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 0
      - 0 (router, route stage, not saved)
      - 27,478 (global route)
+     - 
      - ``r21_clean_machine.rst``
    * - r22
      - 47298fe, with the clock gates sized
@@ -295,6 +323,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 0
      - 
      - 27,278 (global route)
+     - 
      - ``r22_clock_gate_sizing.rst``
    * - r23
      - d0aa2ca
@@ -305,6 +334,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 0
      - 0 (router, eco stage; DRC 0)
      - 27,140 (cells 13,159, macros 13,981)
+     - 
      - ``r23_clock_gates_routed.rst``
    * - r24
      - 33209a0
@@ -315,4 +345,16 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 0
      - 0 (router, eco stage; DRC 0)
      - 27,140 (cells 13,159, macros 13,981)
+     - 
      - ``r24_eco_swap.rst``
+   * - r25
+     - 5d0232a, then 20f18fb from the global route
+     - fresh clone, empty build folder, ``make signoff`` with one detailed route: input registers clocked early, slew, setup and hold repaired at global route at SS, TT and FF, Vt swaps on the routed block; the first hold repair on live global-route parasitics was stopped; sign-off FAIL with 26 checks passed: slew on 20 pins and capacitance on 2 after the hold cells were legalized, one input register 53.5 ps from the mean, clock-pin slew 62.5 ps at TT, cell area against the record
+     - +9.3 (sign-off, SS)
+     - 0
+     - +0.5 (sign-off, FF)
+     - 0
+     - 0 (router; DRC 0)
+     - 28,064 (cells 14,083, macros 13,981)
+     - 5 h 8 min to the end of sign-off, 2 h 29 min of it in the detailed route
+     - ``r25_one_route.rst``

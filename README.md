@@ -2,49 +2,49 @@
 
 Tomball-SND is the uplink sounding separator and steering-angle compressor of a Wi-Fi 7 access point, built as one ASAP7 hard macro at 1.0 GHz. It takes the FFT's stream of one 80 MHz segment, separates eight spatial streams by accumulating the P-matrix inversion for every fourth tone in four 256x256 SRAMs, runs a Givens engine of one vectoring and two rotation CORDIC pipelines over each user's 4x2 channel block, and streams one 64-bit word of 802.11be MU codebook angles per user-tone to the MAC through a 1024-word FIFO of four 256x64 SRAMs. A 512-bit receive sample bus passes through with exactly two register stages. Software sets the stream-to-user map and starts a sounding over APB at 100 MHz.
 
-The design is not signed off. Run r24 is `make signoff` in a clone whose build folder started empty in run r21: synthesis, floorplan, scan, power grid and placement of r21, the clock tree with gates sized for their load and everything after it of r23, and the eco swap stage, finish, GDS, hand-off, the whole sign-off run and the project's own checks of r24. Sign-off ends SIGNOFF OPEN with 28 checks passed. Setup and hold pass in both modes at SS, TT and FF (+10.2 ps setup at SS, +7.3 ps hold at FF), and so do the RTL-to-netlist register check, the port registers' skew, DRC, LVS and IR drop. The one open item is a pin at SS 0.7 ps over the 320 ps slew limit, at the far end of a 110 um wire, which only a buffer on that wire can mend. The project's own checks all pass. `signoff/pending` lists the miss with its figure.
+The design is not signed off. Run r25 is the first `make signoff` of the flow with one detailed route, in a fresh clone with an empty build folder (commit 5d0232a, resumed at 20f18fb from the global-route stage after a stop, with the earlier stages' inputs unchanged). It took 5 h 8 min to the end of sign-off, against about 7.5 h with two detailed routes. Setup and hold pass in both modes at SS, TT and FF, and so do DRC, LVS, IR drop and the RTL-to-netlist register check. Sign-off ends SIGNOFF FAIL with 26 checks passed: 20 pins over the slew limit and 2 over the capacitance limit, where legalizing the global-route stage's hold cells stretched wires after its slew repair; one input register 53.5 ps from the mean clock arrival, over the 50 ps window; 57 clock pins at 60 to 62.5 ps of slew at TT; and the cell area against the recorded figure. Commits 93d9ff2 and c404742 fix the first two and have not been routed. The best routed database so far is still that of run r24 (commit 33209a0, two detailed routes, built by three `make` runs in one clone), which ends SIGNOFF OPEN with one pin 0.7 ps over the slew limit. `signoff/pending` lists every miss with its figure.
 
-The eco swap stage, added in r24, swaps cells on the last setup misses and the drivers of slow pins to the SLVT cell of the same name, which has the same pins and blockages, so no wire changes. On r23's layout it took setup at SS from -5.3 to +10.2 ps with 15 swaps and the pins over the slew limit from four to one with 11 more.
+![Routed layout of run r25, cells coloured by unit](runs/r25_final.png)
 
-![Routed layout, cells coloured by unit](runs/r24_final.png)
-
-RTL freeze: commit 8ce0e8e. One change followed it, with its reason in the commit: the channel store registers its sums ahead of the SRAM write (7094277), because the write data missed setup by 48 ps at global route (run r06). The outline that 52% utilization of the synthesized scan netlist gives at 1.3 to 1 is now a core of 252.720 x 194.400 um and a die of 257.040 x 198.720 um (250.992 x 192.240 um and 255.312 x 196.560 um before that change). The flow holds that outline fixed. A synthesis change that keeps every RTL register for the register check (run r20) gives 52.2% utilization in it. Later RTL changes need a reason from a report, a review or a failing test, written in the commit.
+RTL freeze: commit 8ce0e8e. One change followed it, with its reason in the commit: the channel store registers its sums ahead of the SRAM write (7094277), because the write data missed setup by 48 ps at global route (run r06). The outline that 52% utilization of the synthesized scan netlist gives at 1.3 to 1 is a core of 252.720 x 194.400 um and a die of 257.040 x 198.720 um (51,079 um2), which the limits hold as a goal. The flow holds that outline fixed. Later RTL changes need a reason from a report, a review or a failing test, written in the commit.
 
 ## Targets and measured results
 
-Figures of run r24 come from `make signoff` at commit 33209a0 in the clone of run r21. Its build folder started empty in r21, and make rebuilt each stage whose inputs' content had changed since: the clock tree and everything after it in run r23 (commit d0aa2ca), and the eco swap stage and everything after it in r24.
+Figures come from run r25, `make signoff` at commit 20f18fb (see above), unless a row names another run.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, setup WNS >= 0 | +10.2 ps at SS, +149.7 ps at TT, +196.4 ps at FF (sign-off, extracted, both modes) | r24, 33209a0 |
-| hold at SS and FF | >= 0 | +13.8 ps at SS, +15.3 ps at TT, +7.3 ps at FF | r24, 33209a0 |
-| register-file read with bypass, SS | one cycle | setup: read +81.6 ps, bypass +88.9 ps, write +203.5 ps; hold +53.1, +121.4, +85.8 ps (`scripts/timing_report.tcl`) | r24, 33209a0 |
-| register-file read with bypass, FF | one cycle | setup: read +460.9 ps, bypass +450.2 ps, write +551.8 ps; hold +22.2, +42.9, +39.1 ps | r24, 33209a0 |
-| port registers near the mean clock arrival | 5% of the period (50 ps) | 35.0 ps at SS, 45.7 ps at FF (own report); sign-off's port skew passes | r24, 33209a0 |
-| clock-pin slew | 60 ps (sign-off, TT) | 59.2 ps, no pin over | r24, 33209a0 |
-| data slew | 320 ps | 1 pin over at SS (place8138/A, 320.7 ps), none at TT or FF | r24, 33209a0 |
-| sounding time, four Nc = 2 users back to back | at most 42,000 cycles | 40,156 cycles | bench run `workload`, r24, 33209a0 |
-| feedthrough latency | exactly two cycles | two cycles in every cycle of bench run `feedthrough`; 513 bits, two registers each, in the routed netlist (`scripts/check_feedthrough.py`) | bench and netlist, r24, 33209a0 |
-| utilization at floorplan | 52% | 52.2% with the synthesis that keeps every register (r20), 55.6% routed (sign-off) | r20, r24, 33209a0 |
-| outline | about 1.3 to 1 | core 252.720 x 194.400 um, die 257.040 x 198.720 um | r24, 33209a0 |
-| cells | about 50,000 (estimate) | 89,757 after synthesis, 103,543 placed after the eco stage (fillers aside) | r24, 33209a0 |
-| SLVT share | at most 32% of cells | 51 of 103,543 cells (0.0%, `scripts/check_vt.py`) | r24, 33209a0 |
-| static IR drop | at most 3% per rail | 1.78% (12.5 mV), fed over the M9 pin shapes; an estimate, since the macros' 5 and 2 mW are assumed | r24, 33209a0 |
-| power | | 63.8 mW on the workload, 50.6 mW of it the assumed macro power; an estimate | r24, 33209a0 |
-| DRC, LVS, routing | clean | DRC 0 (on 104 of 520 windows, stock-block rules aside), LVS pass (metal traced to pins), 0 router violations | r24, 33209a0 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, setup WNS >= 0 | +9.3 ps at SS, +134.2 ps at TT, +199.6 ps at FF (sign-off, extracted, functional mode); shift mode +439.8 ps at SS | r25, 20f18fb |
+| hold at SS and FF | >= 0 | +20.1 ps at SS, +13.1 ps at TT, +0.5 ps at FF, after 57 RVT swaps | r25, 20f18fb |
+| register-file read with bypass, SS | one cycle | setup: read +27.9 ps, bypass +62.4 ps, write +258.2 ps (finish stage, extracted) | r25, 20f18fb |
+| register-file groups, SS and FF, sign-off parasitics | one cycle | read +81.6 and +460.9 ps, bypass +88.9 and +450.2 ps, write +203.5 and +551.8 ps (`doc/timing.rst`) | r24, 33209a0 |
+| port registers near the mean clock arrival | 50 ps at every corner | 53.5 ps at SS (u_ingest.abort), 43.3 ps at TT, 36.9 ps at FF: **fails at SS** | r25, 20f18fb |
+| clock-pin slew | 60 ps (sign-off, TT) | 62.5 ps, 57 pins over: **fails** | r25, 20f18fb |
+| data slew and capacitance | 320 ps, Liberty capacitance | 20 pins over at SS (worst 571.8 ps), 2 over capacitance: **fails** (r24: 1 pin, 320.7 ps) | r25, 20f18fb |
+| sounding time, four Nc = 2 users back to back | at most 42,000 cycles | 40,156 cycles | bench run `workload`, r25, 20f18fb |
+| feedthrough latency | exactly two cycles | two cycles in every cycle of bench run `feedthrough`; 513 bits, two registers each, in the routed netlist (`scripts/check_feedthrough.py`) | bench and netlist, r25, 20f18fb |
+| utilization at floorplan | 52% | 52.2% with the synthesis that keeps every register, 57.5% routed (sign-off) | r20, r25 |
+| outline | about 1.3 to 1, at most 51,080 um2 | die 257.040 x 198.720 um, 51,079 um2 | r25, 20f18fb |
+| cells | about 90,000 planned (`doc/specification.rst`, Size) | 89,757 after synthesis, 111,787 placed after the swaps (fillers aside) | r25, 20f18fb |
+| SLVT share | at most 32% of cells | 76 of 111,787 cells (0.1%, finish stage), 49 of them from the swaps | r25, 20f18fb |
+| static IR drop | at most 3% per rail | 1.78% (12.4 mV), fed over the M9 pin shapes; an estimate, since the macros' 5 and 2 mW are assumed | r25, 20f18fb |
+| power | | 64.2 mW on the workload, 50.6 mW of it the assumed macro power; an estimate | r25, 20f18fb |
+| DRC, LVS, routing | clean | DRC 0 (stock-block rules aside), LVS pass, 0 router violations | r25, 20f18fb |
 | scan | 16 chains, full scan | 16 chains of 10,694 flops shift in the final netlist (`scripts/scan_shift.sh`) | r24, 33209a0 |
-| coverage | 90% of lines and branches | 100% of lines and branches | r24, 33209a0 |
-| mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20; both survivors proved equivalent (`make survivors`) | r24, 33209a0 |
-| equivalence, structure, crossings, gate simulation | pass | pass on the final database (gate simulation 20 of 20 runs) | r24, 33209a0 |
-| RTL-to-netlist registers | pass | pass | r23, r24, 33209a0 |
+| coverage | 90% of lines and branches | 100% of lines and branches | r25, 20f18fb |
+| mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20; both survivors proved equivalent (`make survivors`) | r25, 20f18fb |
+| equivalence, structure, crossings, gate simulation | pass | pass on the final database (gate simulation 20 of 20 runs) | r25, 20f18fb |
+| build time | | 5 h 8 min from an empty build folder to the end of sign-off, with one detailed route of 2 h 29 min | r25, 20f18fb |
 
-Timing figures rest on the abstract fakeram timing views, so paths through the macros are estimates. `runs/index.rst` lists every run, and `signoff/pending` lists every open item with its figure.
+Timing figures rest on the abstract fakeram timing views, so paths through the macros are estimates. `runs/index.rst` lists every run, `runs/r25_one_route.rst` gives each stage's wall time and memory, and `signoff/pending` lists every open item with its figure.
 
 ## Open
 
-- One pin exceeds the slew limit at SS by 0.7 ps (place8138/A, 320.7 ps, run r24). It is the far end of about 110 um of wire (46 fF) from a BUFx5 that the swap stage already took to SLVT, so only a buffer on the wire can mend it. A trial of that buffer with an incremental detailed route swept the whole die, at 10% of its first pass after 12 minutes on 4 threads, and was stopped. Since commit 5b8c72d the eco stage repairs slew with a 10% margin ahead of the eco route, whose wires left four such pins in r23. That change has not run yet.
-- Since commit 5b8c72d the eco stage also reads the constraints after the route's SPEF. Read before it, they put the mean clock arrival, from which the port budgets count, 14 ps early at SS on r23's layout, so the repair of the feedthrough inputs was that much too lenient and the swap stage made up for it. The swap and finish stages read the SPEF again after the constraints, for the ports' loads. None of this has run yet. A whole `make signoff` takes about 7.5 h here, most of it in two detailed routes of about 2 h 45 min each.
-- Synthesis gives 89,757 cells (sign-off's count, runs r23 and r24) against the requirements' estimate of about 50,000 (runs r01, r07).
+- Slew and capacitance (run r25): the global-route stage repaired slew before it legalized 8,814 hold cells, and the moves left 20 routed pins over the slew limit and 2 over the capacitance limit. Commit 93d9ff2 repairs slew again on a new global route once the hold cells are legal, which took 23 pins to 0 on r25's global-route database. Not yet routed.
+- Port registers (run r25): the input registers, now clocked ahead of the mean to cut the hold cells on input paths, came up to 53.5 ps ahead once routed. Commit c404742 narrows their window from 10 to 35 ps ahead to 5 to 25 ps ahead. Not yet run.
+- Clock-pin slew (run r25): 57 registers of the west feedthrough strip reach 62.5 ps at TT, against 59.2 ps in r24. The cause has not been read from the layout yet.
+- Hold cells: 19,132 in r25, of which 10,224 on scan paths. The global-route stage's 25 ps margin adds one cell to most scan paths, which met hold with 15 to 25 ps to spare and need no such margin (`runs/r25_one_route.rst`). The margin was set from r23's layout, where a few paths outside the scan chains came out up to 20 ps worse once extracted. Closer agreement between the global route's parasitics and extraction would let the margin shrink.
+- The hand-off views of commit 6645f8e were built on run r24's database, not yet on r25's. Their drop report uses OpenSTA's default activity and reads 8.5% on VDD, against sign-off's 1.78% on the workload (`doc/integration.rst`).
 - Two mutants survive the bench: an inverted clock into one register-file entry's clock gate, and a read address that changes in idle cycles. `make survivors` proves each equivalent to the RTL in functional mode by k-induction (`tests/formal/`, `doc/verification.rst`), so no test of the specification can catch them.
 - The power and drop figures rest on the macro power that the requirements assume, and are estimates.
 
@@ -57,16 +57,17 @@ The test command, which CI runs:
 It runs the reference model's tests, the four-state reset simulation, the project's own checks on inputs that must fail them, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through global placement with its floorplan and constraint checks and `signoff run --early` on the placed database.
 
     make synth floorplan scan pdn place cts global_route route eco final gds   # the flow, stage by stage
+    make handoff                                              # the hand-off views
     make signoff                                              # everything, then the whole sign-off run
     make unit                                                 # the unit benches of each part
     make model                                                # the reference model's tests
     make survivors                                            # equivalence proofs of the surviving mutants
 
-`THREADS` (default 8) sets the thread count of every tool but the detailed router, which takes `ROUTE_THREADS` (default 12), and sign-off, which runs `SIGNOFF_JOBS` checks side by side (default `THREADS`). Stages are rebuilt when the content of their inputs changes. Results go to `build/`.
+`THREADS` (default 8) sets the thread count of every tool but the detailed router, which takes `ROUTE_THREADS` (default 12), and sign-off, which runs `SIGNOFF_JOBS` checks side by side (default `THREADS`). Stages are rebuilt when the content of their inputs changes. Results go to `build/`, with each step's wall time and peak memory in `build/tomball_snd/stage_times.tsv`. `ECO_ROUTE=1` puts a repair with buffers on the extracted wires and a second detailed route ahead of the swaps, about three hours more.
 
 ## Tools
 
-The project needs the machine's `signoff` command (the sign-off tool), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, SymbiYosys with yices (for `make survivors`), KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and Python 3 with NumPy and pytest. `.ci/run` installs the Python packages when they are missing.
+The project needs the machine's `signoff` command (the sign-off tool), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, SymbiYosys with yices (for `make survivors`), KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, GNU time, and Python 3 with NumPy and pytest. `.ci/run` installs GNU time and the Python packages when they are missing.
 
 ## Documents
 
