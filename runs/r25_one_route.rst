@@ -115,6 +115,9 @@ The swap stage took 57 cells to RVT for hold and 49 to SLVT, 18 for setup and 31
    * - data slew and capacitance
      - 1 pin over (320.7 ps)
      - 20 pins over (up to 571.8 ps), 2 over capacitance
+   * - register-file read, bypass, write at SS (ps)
+     - +81.6, +88.9, +203.5
+     - +27.9, +62.4, +258.2
    * - hold cells
      - 11,467
      - 19,132 before the swaps
@@ -139,6 +142,8 @@ Slew and capacitance. The global-route stage repaired slew before hold, and lega
 Port registers. The clock-tree stage held the input registers 10 to 35 ps ahead of the mean at SS, and once routed the ingest's leaf (``clknet_leaf_34_clk_regs``, ten input registers) came 53.5 ps ahead. Commit c404742 narrows the window to 5 to 25 ps ahead.
 
 Clock-pin slew. The first-stage feedthrough registers in the west strip reached 62.5 ps at TT, where r24 read 59.2 ps. The cause is not yet read from the layout. The tree buffers that the clock-tree stage moved to their loads and the extra hold cells in the strip are the first candidates.
+
+Register file. The read group lost 54 ps at SS against r24 and still meets the one-cycle target. Its worst path starts at the sequencer's read address (``read_addr[0]``), as in r24. The cause has not been read from the paths yet.
 
 Record. The cell area is 8% above the recorded 13,039 um2, from the extra hold cells. ``runs/signoff.csv`` still holds run r24's figures, the best routed database so far, and is written again from the run that closes.
 

@@ -2,7 +2,7 @@
 
 Tomball-SND is the uplink sounding separator and steering-angle compressor of a Wi-Fi 7 access point, built as one ASAP7 hard macro at 1.0 GHz. It takes the FFT's stream of one 80 MHz segment, separates eight spatial streams by accumulating the P-matrix inversion for every fourth tone in four 256x256 SRAMs, runs a Givens engine of one vectoring and two rotation CORDIC pipelines over each user's 4x2 channel block, and streams one 64-bit word of 802.11be MU codebook angles per user-tone to the MAC through a 1024-word FIFO of four 256x64 SRAMs. A 512-bit receive sample bus passes through with exactly two register stages. Software sets the stream-to-user map and starts a sounding over APB at 100 MHz.
 
-The design is not signed off. Run r25 is the first `make signoff` of the flow with one detailed route, in a fresh clone with an empty build folder (commit 5d0232a, resumed at 20f18fb from the global-route stage after a stop, with the earlier stages' inputs unchanged). It took 5 h 8 min to the end of sign-off, against about 7.5 h with two detailed routes. Setup and hold pass in both modes at SS, TT and FF, and so do DRC, LVS, IR drop and the RTL-to-netlist register check. Sign-off ends SIGNOFF FAIL with 26 checks passed: 20 pins over the slew limit and 2 over the capacitance limit, where legalizing the global-route stage's hold cells stretched wires after its slew repair; one input register 53.5 ps from the mean clock arrival, over the 50 ps window; 57 clock pins at 60 to 62.5 ps of slew at TT; and the cell area against the recorded figure. Commits 93d9ff2 and c404742 fix the first two and have not been routed. The best routed database so far is still that of run r24 (commit 33209a0, two detailed routes, built by three `make` runs in one clone), which ends SIGNOFF OPEN with one pin 0.7 ps over the slew limit. `signoff/pending` lists every miss with its figure.
+The design is not signed off. Run r25 is the first `make signoff` of the flow with one detailed route, in a fresh clone with an empty build folder (commit 5d0232a, resumed at 20f18fb from the global-route stage after a stop, with the earlier stages' inputs unchanged). It took 5 h 8 min to the end of sign-off, against about 7.5 h with two detailed routes. Setup and hold pass in both modes at SS, TT and FF, and so do DRC, LVS, IR drop, the RTL-to-netlist register check and the project's own checks (scan shift, four-state reset, feedthrough, Vt mix), while the own timing report flags the same port register. Sign-off ends SIGNOFF FAIL with 26 checks passed: 20 pins over the slew limit and 2 over the capacitance limit, where legalizing the global-route stage's hold cells stretched wires after its slew repair; one input register 53.5 ps from the mean clock arrival, over the 50 ps window; 57 clock pins at 60 to 62.5 ps of slew at TT; and the cell area against the recorded figure. Commits 93d9ff2 and c404742 fix the first two and have not been routed. The best routed database so far is still that of run r24 (commit 33209a0, two detailed routes, built by three `make` runs in one clone), which ends SIGNOFF OPEN with one pin 0.7 ps over the slew limit. `signoff/pending` lists every miss with its figure.
 
 ![Routed layout of run r25, cells coloured by unit](runs/r25_final.png)
 
@@ -16,8 +16,8 @@ Figures come from run r25, `make signoff` at commit 20f18fb (see above), unless 
 | --- | --- | --- | --- |
 | core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, setup WNS >= 0 | +9.3 ps at SS, +134.2 ps at TT, +199.6 ps at FF (sign-off, extracted, functional mode); shift mode +439.8 ps at SS | r25, 20f18fb |
 | hold at SS and FF | >= 0 | +20.1 ps at SS, +13.1 ps at TT, +0.5 ps at FF, after 57 RVT swaps | r25, 20f18fb |
-| register-file read with bypass, SS | one cycle | setup: read +27.9 ps, bypass +62.4 ps, write +258.2 ps (finish stage, extracted) | r25, 20f18fb |
-| register-file groups, SS and FF, sign-off parasitics | one cycle | read +81.6 and +460.9 ps, bypass +88.9 and +450.2 ps, write +203.5 and +551.8 ps (`doc/timing.rst`) | r24, 33209a0 |
+| register-file read with bypass, SS | one cycle | setup: read +27.9 ps, bypass +62.4 ps, write +258.2 ps; hold +55.1, +122.6, +55.5 ps (`scripts/timing_report.tcl` on sign-off's parasitics) | r25, 20f18fb |
+| register-file read with bypass, FF | one cycle | setup: read +446.6 ps, bypass +449.4 ps, write +590.7 ps; hold +21.4, +43.8, +22.1 ps | r25, 20f18fb |
 | port registers near the mean clock arrival | 50 ps at every corner | 53.5 ps at SS (u_ingest.abort), 43.3 ps at TT, 36.9 ps at FF: **fails at SS** | r25, 20f18fb |
 | clock-pin slew | 60 ps (sign-off, TT) | 62.5 ps, 57 pins over: **fails** | r25, 20f18fb |
 | data slew and capacitance | 320 ps, Liberty capacitance | 20 pins over at SS (worst 571.8 ps), 2 over capacitance: **fails** (r24: 1 pin, 320.7 ps) | r25, 20f18fb |
@@ -26,11 +26,11 @@ Figures come from run r25, `make signoff` at commit 20f18fb (see above), unless 
 | utilization at floorplan | 52% | 52.2% with the synthesis that keeps every register, 57.5% routed (sign-off) | r20, r25 |
 | outline | about 1.3 to 1, at most 51,080 um2 | die 257.040 x 198.720 um, 51,079 um2 | r25, 20f18fb |
 | cells | about 90,000 planned (`doc/specification.rst`, Size) | 89,757 after synthesis, 111,787 placed after the swaps (fillers aside) | r25, 20f18fb |
-| SLVT share | at most 32% of cells | 76 of 111,787 cells (0.1%, finish stage), 49 of them from the swaps | r25, 20f18fb |
+| SLVT share | at most 32% of cells | 64 of 111,787 cells (0.1%), and 57 RVT (`scripts/check_vt.py`) | r25, 20f18fb |
 | static IR drop | at most 3% per rail | 1.78% (12.4 mV), fed over the M9 pin shapes; an estimate, since the macros' 5 and 2 mW are assumed | r25, 20f18fb |
 | power | | 64.2 mW on the workload, 50.6 mW of it the assumed macro power; an estimate | r25, 20f18fb |
 | DRC, LVS, routing | clean | DRC 0 (stock-block rules aside), LVS pass, 0 router violations | r25, 20f18fb |
-| scan | 16 chains, full scan | 16 chains of 10,694 flops shift in the final netlist (`scripts/scan_shift.sh`) | r24, 33209a0 |
+| scan | 16 chains, full scan | 16 chains of 10,694 flops shift in the final netlist (`scripts/scan_shift.sh`) | r25, 20f18fb |
 | coverage | 90% of lines and branches | 100% of lines and branches | r25, 20f18fb |
 | mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20; both survivors proved equivalent (`make survivors`) | r25, 20f18fb |
 | equivalence, structure, crossings, gate simulation | pass | pass on the final database (gate simulation 20 of 20 runs) | r25, 20f18fb |
