@@ -185,7 +185,9 @@ set port_input_window {-25 -5}
 # tree buffers farther than this (um) from the centre of their loads move there
 set clock_buffer_offset_limit 30
 set port_rounds 8
-set port_delay_cell BUFx2_ASAP7_75t_L
+# a delay buffer drives every early register of its leaf, up to 20, and a BUFx2 gave them 62.5 ps of
+# clock slew at TT (run r25)
+set port_delay_cell BUFx4_ASAP7_75t_L
 # margins in ps: hold at FF covers the extracted wires that placement estimates miss
 set setup_margin 20
 set hold_margin 15
