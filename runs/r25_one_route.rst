@@ -141,7 +141,7 @@ Slew and capacitance. The global-route stage repaired slew before hold, and lega
 
 Port registers. The clock-tree stage held the input registers 10 to 35 ps ahead of the mean at SS, and once routed the ingest's leaf (``clknet_leaf_34_clk_regs``, ten input registers) came 53.5 ps ahead. Commit c404742 narrows the window to 5 to 25 ps ahead.
 
-Clock-pin slew. The first-stage feedthrough registers in the west strip reached 62.5 ps at TT, where r24 read 59.2 ps. The cause is not yet read from the layout. The tree buffers that the clock-tree stage moved to their loads and the extra hold cells in the strip are the first candidates.
+Clock-pin slew. The first-stage feedthrough registers in the west strip reached 62.5 ps at TT, where r24 read 59.2 ps. Their leaf is driven by ``port_clock_delay_1911686``, a BUFx2 that the port-register alignment put ahead of 20 registers (12 to 14 fF), because that leaf sat more than 35 ps ahead of the mean. Commit 625d0af makes the alignment's delay buffers BUFx4.
 
 Register file. The read group lost 54 ps at SS against r24 and still meets the one-cycle target. Its worst path starts at the sequencer's read address (``read_addr[0]``), as in r24. The cause has not been read from the paths yet.
 
@@ -192,4 +192,4 @@ Build time
 
 The flow's stages add up to 4 h 7 min and sign-off to 31 minutes, about 4 h 50 min with the own checks, against about 7.5 h with two detailed routes (runs r21 to r24). The wall time from the start to the end of sign-off was 5 h 8 min, which includes the stopped hold repair (about 22 minutes) and its restart. The global-route stage will take about 10 minutes more with the slew repair of commit 93d9ff2, and the hand-off views of commit 6645f8e add timing reports at three corners in two modes.
 
-Not run: the fixes of commits 93d9ff2 and c404742, and the hand-off rules of 6645f8e on this database.
+Not run: the fixes of commits 93d9ff2, c404742 and 625d0af, and the hand-off rules of 6645f8e on this database.

@@ -2,7 +2,7 @@
 
 Tomball-SND is the uplink sounding separator and steering-angle compressor of a Wi-Fi 7 access point, built as one ASAP7 hard macro at 1.0 GHz. It takes the FFT's stream of one 80 MHz segment, separates eight spatial streams by accumulating the P-matrix inversion for every fourth tone in four 256x256 SRAMs, runs a Givens engine of one vectoring and two rotation CORDIC pipelines over each user's 4x2 channel block, and streams one 64-bit word of 802.11be MU codebook angles per user-tone to the MAC through a 1024-word FIFO of four 256x64 SRAMs. A 512-bit receive sample bus passes through with exactly two register stages. Software sets the stream-to-user map and starts a sounding over APB at 100 MHz.
 
-The design is not signed off. Run r25 is the first `make signoff` of the flow with one detailed route, in a fresh clone with an empty build folder (commit 5d0232a, resumed at 20f18fb from the global-route stage after a stop, with the earlier stages' inputs unchanged). It took 5 h 8 min to the end of sign-off, against about 7.5 h with two detailed routes. Setup and hold pass in both modes at SS, TT and FF, and so do DRC, LVS, IR drop, the RTL-to-netlist register check and the project's own checks (scan shift, four-state reset, feedthrough, Vt mix), while the own timing report flags the same port register. Sign-off ends SIGNOFF FAIL with 26 checks passed: 20 pins over the slew limit and 2 over the capacitance limit, where legalizing the global-route stage's hold cells stretched wires after its slew repair; one input register 53.5 ps from the mean clock arrival, over the 50 ps window; 57 clock pins at 60 to 62.5 ps of slew at TT; and the cell area against the recorded figure. Commits 93d9ff2 and c404742 fix the first two and have not been routed. The best routed database so far is still that of run r24 (commit 33209a0, two detailed routes, built by three `make` runs in one clone), which ends SIGNOFF OPEN with one pin 0.7 ps over the slew limit. `signoff/pending` lists every miss with its figure.
+The design is not signed off. Run r25 is the first `make signoff` of the flow with one detailed route, in a fresh clone with an empty build folder (commit 5d0232a, resumed at 20f18fb from the global-route stage after a stop, with the earlier stages' inputs unchanged). It took 5 h 8 min to the end of sign-off, against about 7.5 h with two detailed routes. Setup and hold pass in both modes at SS, TT and FF, and so do DRC, LVS, IR drop, the RTL-to-netlist register check and the project's own checks (scan shift, four-state reset, feedthrough, Vt mix), while the own timing report flags the same port register. Sign-off ends SIGNOFF FAIL with 26 checks passed: 20 pins over the slew limit and 2 over the capacitance limit, where legalizing the global-route stage's hold cells stretched wires after its slew repair; one input register 53.5 ps from the mean clock arrival, over the 50 ps window; 57 clock pins at 60 to 62.5 ps of slew at TT; and the cell area against the recorded figure. Commits 93d9ff2, c404742 and 625d0af fix the first three and have not been routed. The best routed database so far is still that of run r24 (commit 33209a0, two detailed routes, built by three `make` runs in one clone), which ends SIGNOFF OPEN with one pin 0.7 ps over the slew limit. `signoff/pending` lists every miss with its figure.
 
 ![Routed layout of run r25, cells coloured by unit](runs/r25_final.png)
 
@@ -42,7 +42,7 @@ Timing figures rest on the abstract fakeram timing views, so paths through the m
 
 - Slew and capacitance (run r25): the global-route stage repaired slew before it legalized 8,814 hold cells, and the moves left 20 routed pins over the slew limit and 2 over the capacitance limit. Commit 93d9ff2 repairs slew again on a new global route once the hold cells are legal, which took 23 pins to 0 on r25's global-route database. Not yet routed.
 - Port registers (run r25): the input registers, now clocked ahead of the mean to cut the hold cells on input paths, came up to 53.5 ps ahead once routed. Commit c404742 narrows their window from 10 to 35 ps ahead to 5 to 25 ps ahead. Not yet run.
-- Clock-pin slew (run r25): 57 registers of the west feedthrough strip reach 62.5 ps at TT, against 59.2 ps in r24. The cause has not been read from the layout yet.
+- Clock-pin slew (run r25): 57 registers of the west feedthrough strip reach 62.5 ps at TT, against 59.2 ps in r24. The port-register alignment had put a BUFx2 delay buffer on the clock of 20 of them at a time. Commit 625d0af makes those buffers BUFx4. Not yet run.
 - Hold cells: 19,132 in r25, of which 10,224 on scan paths. The global-route stage's 25 ps margin adds one cell to most scan paths, which met hold with 15 to 25 ps to spare and need no such margin (`runs/r25_one_route.rst`). The margin was set from r23's layout, where a few paths outside the scan chains came out up to 20 ps worse once extracted. Closer agreement between the global route's parasitics and extraction would let the margin shrink.
 - The hand-off views of commit 6645f8e were built on run r24's database, not yet on r25's. Their drop report uses OpenSTA's default activity and reads 8.5% on VDD, against sign-off's 1.78% on the workload (`doc/integration.rst`).
 - Two mutants survive the bench: an inverted clock into one register-file entry's clock gate, and a read address that changes in idle cycles. `make survivors` proves each equivalent to the RTL in functional mode by k-induction (`tests/formal/`, `doc/verification.rst`), so no test of the specification can catch them.
