@@ -38,7 +38,10 @@ foreach corner $route_corners {
 # The platform bars every *xp* cell, the delay cells among them. They give more hold delay for
 # their area than buffers, and buffers alone overflowed the west feedthrough strip's routing.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$vt_main]
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+# Hold cells keep the setup margin: in run r25 a delay cell (HB4xp67, 84.5 ps at SS) landed on the
+# register file's worst read path, which lost 54 ps.
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin \
+  -max_buffer_percent $hold_buffer_percent
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
