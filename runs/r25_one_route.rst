@@ -143,7 +143,7 @@ Port registers. The clock-tree stage held the input registers 10 to 35 ps ahead 
 
 Clock-pin slew. The first-stage feedthrough registers in the west strip reached 62.5 ps at TT, where r24 read 59.2 ps. Their leaf is driven by ``port_clock_delay_1911686``, a BUFx2 that the port-register alignment put ahead of 20 registers (12 to 14 fF), because that leaf sat more than 35 ps ahead of the mean. Commit 625d0af makes the alignment's delay buffers BUFx4.
 
-Register file. The read group lost 54 ps at SS against r24 and still meets the one-cycle target. Its worst path starts at the sequencer's read address (``read_addr[0]``), as in r24. The cause has not been read from the paths yet.
+Register file. The read group lost 54 ps at SS against r24 and still meets the one-cycle target. Its worst path, from the sequencer's read address (``read_addr[0]``) into ``u_engine.u_rotation_imaginary.input_y[1]``, passes a hold delay cell (``hold26842``, HB4xp67, 84.5 ps at SS) that the global-route stage's hold repair placed without a setup margin. Commit 4ca7f5b gives that repair the stage's 20 ps setup margin.
 
 Record. The cell area is 8% above the recorded 13,039 um2, from the extra hold cells. ``runs/signoff.csv`` still holds run r24's figures, the best routed database so far, and is written again from the run that closes.
 
@@ -192,4 +192,4 @@ Build time
 
 The flow's stages add up to 4 h 7 min and sign-off to 31 minutes, about 4 h 50 min with the own checks, against about 7.5 h with two detailed routes (runs r21 to r24). The wall time from the start to the end of sign-off was 5 h 8 min, which includes the stopped hold repair (about 22 minutes) and its restart. The global-route stage will take about 10 minutes more with the slew repair of commit 93d9ff2, and the hand-off views of commit 6645f8e add timing reports at three corners in two modes.
 
-Not run: the fixes of commits 93d9ff2, c404742 and 625d0af, and the hand-off rules of 6645f8e on this database.
+Not run: the fixes of commits 93d9ff2, c404742, 625d0af and 4ca7f5b, and the hand-off rules of 6645f8e on this database.

@@ -43,6 +43,7 @@ Timing figures rest on the abstract fakeram timing views, so paths through the m
 - Slew and capacitance (run r25): the global-route stage repaired slew before it legalized 8,814 hold cells, and the moves left 20 routed pins over the slew limit and 2 over the capacitance limit. Commit 93d9ff2 repairs slew again on a new global route once the hold cells are legal, which took 23 pins to 0 on r25's global-route database. Not yet routed.
 - Port registers (run r25): the input registers, now clocked ahead of the mean to cut the hold cells on input paths, came up to 53.5 ps ahead once routed. Commit c404742 narrows their window from 10 to 35 ps ahead to 5 to 25 ps ahead. Not yet run.
 - Clock-pin slew (run r25): 57 registers of the west feedthrough strip reach 62.5 ps at TT, against 59.2 ps in r24. The port-register alignment had put a BUFx2 delay buffer on the clock of 20 of them at a time. Commit 625d0af makes those buffers BUFx4. Not yet run.
+- Register file (run r25): the read group fell from +81.6 to +27.9 ps at SS, because a hold delay cell of 84.5 ps landed on its worst path. Commit 4ca7f5b gives the global-route stage's hold repair a 20 ps setup margin. Not yet run.
 - Hold cells: 19,132 in r25, of which 10,224 on scan paths. The global-route stage's 25 ps margin adds one cell to most scan paths, which met hold with 15 to 25 ps to spare and need no such margin (`runs/r25_one_route.rst`). The margin was set from r23's layout, where a few paths outside the scan chains came out up to 20 ps worse once extracted. Closer agreement between the global route's parasitics and extraction would let the margin shrink.
 - The hand-off views of commit 6645f8e were built on run r24's database, not yet on r25's. Their drop report uses OpenSTA's default activity and reads 8.5% on VDD, against sign-off's 1.78% on the workload (`doc/integration.rst`).
 - Two mutants survive the bench: an inverted clock into one register-file entry's clock gate, and a read address that changes in idle cycles. `make survivors` proves each equivalent to the RTL in functional mode by k-induction (`tests/formal/`, `doc/verification.rst`), so no test of the specification can catch them.
