@@ -193,3 +193,34 @@ Build time
 The flow's stages add up to 4 h 7 min and sign-off to 31 minutes, about 4 h 50 min with the own checks, against about 7.5 h with two detailed routes (runs r21 to r24). The wall time from the start to the end of sign-off was 5 h 8 min, which includes the stopped hold repair (about 22 minutes) and its restart. The global-route stage will take about 10 minutes more with the slew repair of commit 93d9ff2, and the hand-off views of commit 6645f8e add timing reports at three corners in two modes.
 
 Not run: the fixes of commits 93d9ff2, c404742, 625d0af and 4ca7f5b, and the hand-off rules of 6645f8e on this database.
+
+Hand-off views
+--------------
+
+``make handoff`` at commit a335e3f built every hand-off view from r25's final database without rebuilding it (``-o build/tomball_snd/final/final.odb``), in about 20 minutes. Its timing reports agree with sign-off. The feedthrough segments in functional mode:
+
+.. list-table:: Feedthrough segments, run r25 (ps)
+   :header-rows: 1
+
+   * - segment
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - input ports to the first stage
+     - +9.6
+     - +77.3
+     - +199.6
+     - +35.4
+   * - first to second stage
+     - +453.7
+     - +64.2
+     - +613.7
+     - +30.1
+   * - second stage to the output ports
+     - +213.1
+     - +101.8
+     - +313.6
+     - +51.4
+
+Its drop report, on OpenSTA's default activity at TT (128 mW), reads 8.35% on VDD and 7.91% on VSS, where sign-off reads 1.78% on the workload's activity (64.2 mW).
