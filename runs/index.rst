@@ -358,3 +358,15 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 28,064 (cells 14,083, macros 13,981)
      - 5 h 8 min to the end of sign-off, 2 h 29 min of it in the detailed route
      - ``r25_one_route.rst``
+   * - r26
+     - 4ca7f5b (started at a335e3f, which differs in documents only)
+     - fresh clone, empty build folder, ``make global_route`` with r25's fixes; slew and the register-file read recovered, input registers still up to 53.3 ps ahead of the mean, feedthrough inputs -23.5 ps at global route
+     - -23.5 (global route)
+     - -128.6
+     - -1.5 (global route)
+     - 0
+     - 
+     - 28,287 (global route)
+     - 1 h 1 min to global route
+     - ``r26_global_route.rst``
+
