@@ -67,7 +67,16 @@ proc clock_arrival {pin} {
 # tree, estimate is 1 and the wires are estimated from placement each round; on the routed
 # database it is 0, the extracted wires stand, and the clock nets that change are kept in
 # ::port_clock_nets for routing.
+#
+# Each early register gets the number of buffers that brings it nearest the centre of its window,
+# and the registers of one net that need different numbers get chains of their own. A late register
+# moves up a level only where the arrival at its leaf buffer's input lies within its window. In run
+# r26 one count served a whole net and moves overshot, and the last rounds alternated between two
+# states that both left registers outside the window.
 set ::port_clock_nets {}
+
+# a delay buffer adds about this much (ps) at SS
+set ::port_delay_step 20.0
 
 proc align_port_registers {early_limit late_limit input_window rounds delay_cell estimate prefix} {
   set block [ord::get_db_block]
@@ -79,10 +88,16 @@ proc align_port_registers {early_limit late_limit input_window rounds delay_cell
     if {$estimate} {
       estimate_parasitics -placement
     }
-    set mean [mean_clock_arrival clk SS]
+    # the windows stand about the first round's mean: port budgets count from the mean of the port
+    # registers themselves, so each round's buffers moved it, by 6.5 ps in one round, and left
+    # registers that had been in their window late
+    set now [mean_clock_arrival clk SS]
+    if {$round == 0} {
+      set mean $now
+    }
     set early [dict create]
-    set shortfall [dict create]
     set late {}
+    set windows [dict create]
     foreach pin [port_register_clock_pins] {
       set arrival [clock_arrival $pin]
       set low [expr {$mean - $early_limit}]
@@ -91,20 +106,22 @@ proc align_port_registers {early_limit late_limit input_window rounds delay_cell
         set low [expr {$mean + $input_low}]
         set high [expr {$mean + $input_high}]
       }
+      dict set windows [get_full_name $pin] [list $low $high]
       if {$arrival < $low} {
+        # buffers that bring the register nearest the centre of its window, at least one
+        set stages [expr {max(1, int(round(((($low + $high) / 2.0) - $arrival) / $::port_delay_step)))}]
         set net [get_full_name [get_nets -of_objects $pin]]
-        dict lappend early $net [get_full_name $pin]
-        dict lappend shortfall $net [expr {$low - $arrival}]
+        dict lappend early [list $net $stages] [get_full_name $pin]
       } elseif {$arrival > $high} {
         lappend late $pin
       }
     }
-    puts [format "round %d: mean %.1f ps, %d early clock nets, %d late registers" $round $mean [dict size $early] [llength $late]]
+    puts [format "round %d: mean %.1f ps (windows about %.1f ps), %d early groups, %d late registers" $round $now $mean [dict size $early] [llength $late]]
     if {![dict size $early] && ![llength $late]} break
 
-    # a buffer adds about 20 ps at SS, so a register far off gets a few at once
-    dict for {net pins} $early {
-      set stages [expr {max(1, int(ceil([tcl::mathfunc::min {*}[dict get $shortfall $net]] / 20.0)))}]
+    # one chain for each net and count
+    dict for {group pins} $early {
+      lassign $group net stages
       for {set stage 0} {$stage < $stages} {incr stage} {
         set name ${prefix}_[incr inserted]
         insert_buffer -buffer_cell $delay_cell -net $net -load_pins $pins -buffer_name $name -net_name ${name}_net
@@ -127,6 +144,9 @@ proc align_port_registers {early_limit late_limit input_window rounds delay_cell
         if {$parent_driver eq "NULL"} continue
         set parent_master [[[$parent_driver getInst] getMaster] getName]
         if {[regexp {^BUF} $parent_master]} {
+          # the arrival at the leaf buffer's input is the register's once it moves there
+          set buffer_input [get_pins [[$driver getInst] getName]/A]
+          if {[clock_arrival $buffer_input] < [lindex [dict get $windows [get_full_name $pin]] 0]} continue
           lappend ::port_clock_nets [$iterm getNet] $parent
           $iterm disconnect
           $iterm connect $parent
