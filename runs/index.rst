@@ -369,4 +369,14 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 28,287 (global route)
      - 1 h 1 min to global route
      - ``r26_global_route.rst``
-
+   * - r27
+     - 0286362 (placement of r26, 4ca7f5b, whose inputs are unchanged)
+     - clock tree and global route only, to judge the port-register alignment; it converges in two rounds with every port register within 22 ps of the mean at the clock-tree stage
+     - +49.8 (clock tree)
+     - 0.0
+     - +12.6 (clock tree)
+     - 
+     - 
+     - 27,211 (clock tree)
+     - 20 min for the clock tree
+     - ``r27_port_alignment.rst``
