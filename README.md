@@ -44,7 +44,7 @@ Timing figures rest on the abstract fakeram timing views, so paths through the m
 - Port registers (run r25): the input registers, now clocked ahead of the mean to cut the hold cells on input paths, came up to 53.5 ps ahead once routed. In run r26 the alignment oscillated and the global route still put one 53.3 ps ahead (`runs/r26_global_route.rst`). Commit 0286362 makes it converge, and on r26's placement every port register then ends within 22 ps of the mean at the clock-tree stage (run r27, `runs/r27_port_alignment.rst`). Its delay buffers add more than the 20 ps a step that it assumes, so the input registers end about the mean rather than ahead of it, and the input class of hold cells grew from 4,073 to 5,358. Not yet routed.
 - Clock-pin slew (run r25): 57 registers of the west feedthrough strip reach 62.5 ps at TT, against 59.2 ps in r24. The port-register alignment had put a BUFx2 delay buffer on the clock of 20 of them at a time. Commit 625d0af makes those buffers BUFx4. Not yet run.
 - Register file (run r25): the read group fell from +81.6 to +27.9 ps at SS, because a hold delay cell of 84.5 ps landed on its worst path. Commit 4ca7f5b gives the global-route stage's hold repair a 20 ps setup margin. Not yet run.
-- Hold cells: 19,132 in r25, of which 10,224 on scan paths. The global-route stage's 25 ps margin adds one cell to most scan paths, which met hold with 15 to 25 ps to spare and need no such margin (`runs/r25_one_route.rst`). The margin was set from r23's layout, where a few paths outside the scan chains came out up to 20 ps worse once extracted. Closer agreement between the global route's parasitics and extraction would let the margin shrink.
+- Hold cells: 19,132 in r25, of which 10,224 on scan paths. The global-route stage's 25 ps margin adds one cell to most scan paths, which met hold with 15 to 25 ps to spare and need no such margin (`runs/r25_one_route.rst`). The margin was set from r23's layout, where a few paths outside the scan chains came out up to 20 ps worse once extracted. A probe of r25's databases found global-route and extracted hold slack within 5 ps on 95% of scan inputs, against about 30 ps on data inputs, so about 15 ps would serve the scan inputs (`runs/r27_port_alignment.rst`). Not yet in the flow.
 - The hand-off views of commit 6645f8e were built on run r24's database, not yet on r25's. Their drop report uses OpenSTA's default activity and reads 8.5% on VDD, against sign-off's 1.78% on the workload (`doc/integration.rst`).
 - Two mutants survive the bench: an inverted clock into one register-file entry's clock gate, and a read address that changes in idle cycles. `make survivors` proves each equivalent to the RTL in functional mode by k-induction (`tests/formal/`, `doc/verification.rst`), so no test of the specification can catch them.
 - The power and drop figures rest on the macro power that the requirements assume, and are estimates.
