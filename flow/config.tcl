@@ -140,6 +140,10 @@ set route_corners {SS TT FF}
 set route_setup_margin 20
 set route_slew_margin 20
 set route_hold_margin 25
+# Scan inputs keep less: their hold slack at global route and once extracted agreed within 5 ps on
+# 95% of them in run r25, against about 30 ps on data inputs, and at 25 ps most scan paths took a
+# hold cell that they did not need (run r27)
+set route_scan_hold_margin 15
 set min_clock_layer M4
 # capacity held back per layer in global routing: more on M2 and M3, which carry the pin access
 set layer_adjustment {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
@@ -190,6 +194,9 @@ set port_rounds 8
 # a delay buffer drives every early register of its leaf, up to 20, and a BUFx2 gave them 62.5 ps of
 # clock slew at TT (run r25)
 set port_delay_cell BUFx4_ASAP7_75t_L
+# Delay per buffer (ps, SS) that sets how many go on an early register's clock. The leaf balance
+# counts 30 for the same cell, and at 20 the alignment of run r27 left 626 registers late.
+set port_delay_step 30.0
 # margins in ps: hold at FF covers the extracted wires that placement estimates miss
 set setup_margin 20
 set hold_margin 15

@@ -40,7 +40,14 @@ foreach corner $route_corners {
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$vt_main]
 # Hold cells keep the setup margin: in run r25 a delay cell (HB4xp67, 84.5 ps at SS) landed on the
 # register file's worst read path, which lost 54 ps.
+# Data paths take the full margin first, with the scan inputs held out, then every path the scan
+# inputs' own smaller one.
+set scan_inputs [get_pins -hierarchical */SI]
+set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin \
+  -max_buffer_percent $hold_buffer_percent
+unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin $route_scan_hold_margin -setup_margin $route_setup_margin \
   -max_buffer_percent $hold_buffer_percent
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 detailed_placement -max_displacement $max_displacement

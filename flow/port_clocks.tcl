@@ -75,10 +75,8 @@ proc clock_arrival {pin} {
 # states that both left registers outside the window.
 set ::port_clock_nets {}
 
-# a delay buffer adds about this much (ps) at SS
-set ::port_delay_step 20.0
-
 proc align_port_registers {early_limit late_limit input_window rounds delay_cell estimate prefix} {
+  global port_delay_step
   set block [ord::get_db_block]
   set inserted 0
   set raised 0
@@ -109,7 +107,7 @@ proc align_port_registers {early_limit late_limit input_window rounds delay_cell
       dict set windows [get_full_name $pin] [list $low $high]
       if {$arrival < $low} {
         # buffers that bring the register nearest the centre of its window, at least one
-        set stages [expr {max(1, int(round(((($low + $high) / 2.0) - $arrival) / $::port_delay_step)))}]
+        set stages [expr {max(1, int(round(((($low + $high) / 2.0) - $arrival) / $port_delay_step)))}]
         set net [get_full_name [get_nets -of_objects $pin]]
         dict lappend early [list $net $stages] [get_full_name $pin]
       } elseif {$arrival > $high} {
