@@ -184,10 +184,11 @@ set sram_clock_buffer_delay 20
 set port_early_limit 15
 set port_late_limit 25
 # Registers fed from an input port are clocked early, since an input's hold check sets its minimum
-# delay of 0 against their clock and the late derate (ps from the mean at SS). Routing moved them up
-# to 17 ps further ahead than the clock-tree stage's estimate (runs r25 and r26), and sign-off holds
-# every port register within 50 ps of the mean, so the window ends 15 ps ahead.
-set port_input_window {-15 0}
+# delay of 0 against their clock and the late derate (ps from the mean at SS). A hold cell gives
+# about 2.5 ps at SS for each ps at FF, so a late input register costs setup: with the window at
+# -15 to 0 the feedthrough inputs missed setup by 65 ps at global route (run r28), and at -30 to
+# -10 they met it with the input registers 35 ps ahead at most, inside the 50 ps limit (run r29).
+set port_input_window {-30 -10}
 # tree buffers farther than this (um) from the centre of their loads move there
 set clock_buffer_offset_limit 30
 set port_rounds 8

@@ -380,3 +380,14 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 27,211 (clock tree)
      - 20 min for the clock tree
      - ``r27_port_alignment.rst``
+   * - r29
+     - 1d163be with the input window of -30 to -10 ps (placement of r28)
+     - clock tree and global route only, 3 threads, to judge the input-register window; setup met at global route, input registers up to 34.8 ps ahead
+     - +15.7 (global route)
+     - 0.0
+     - -15.1 (global route)
+     - 0
+     - 
+     - 27,478 (global route)
+     - 29 min for the clock tree, 38 min for global route
+     - ``r29_input_window.rst``
