@@ -124,9 +124,9 @@ Electrical
 Register-file and feedthrough slack
 -----------------------------------
 
-Worst slack in functional mode, from the final database of run r24 (commit 33209a0) and its extracted parasitics, which equal sign-off's. ``make handoff`` writes the same table for SS, TT and FF to ``build/tomball_snd/final/handoff/timing/func/summary.txt``, and the worst path of each row to ``timing_SS.txt``, ``timing_TT.txt`` and ``timing_FF.txt`` beside it.
+Worst slack in functional mode, from the final database of run r28 (commit 1d163be, ``make signoff`` from an empty build folder) and sign-off's extracted parasitics, as ``make own-checks`` times them. ``make handoff`` writes the same table for SS, TT and FF to ``build/tomball_snd/final/handoff/timing/func/summary.txt``, and the worst path of each row to ``timing_SS.txt``, ``timing_TT.txt`` and ``timing_FF.txt`` beside it.
 
-.. list-table:: Worst slack, run r24, commit 33209a0 (ps)
+.. list-table:: Worst slack, run r28, commit 1d163be (ps)
    :header-rows: 1
 
    * - group or segment
@@ -135,37 +135,37 @@ Worst slack in functional mode, from the final database of run r24 (commit 33209
      - setup, FF
      - hold, FF
    * - ``regfile_read``
-     - +81.6
-     - +53.1
-     - +460.9
-     - +22.2
+     - +40.9
+     - +40.0
+     - +430.2
+     - +13.2
    * - ``regfile_bypass``
-     - +88.9
-     - +121.4
-     - +450.2
-     - +42.9
+     - +71.9
+     - +134.6
+     - +435.0
+     - +50.4
    * - ``regfile_write``
-     - +203.5
-     - +85.8
-     - +551.8
-     - +39.1
+     - +215.5
+     - +54.8
+     - +565.1
+     - +21.8
    * - ``ft_input``
-     - +10.2
-     - +57.7
-     - +196.4
-     - +21.6
+     - +9.9
+     - +101.5
+     - +201.8
+     - +31.4
    * - ``ft_stages``
-     - +439.6
-     - +88.7
-     - +591.9
-     - +40.6
+     - +482.8
+     - +85.4
+     - +646.1
+     - +39.3
    * - ``ft_output``
-     - +238.3
-     - +85.8
-     - +335.0
-     - +36.4
+     - +220.3
+     - +87.1
+     - +317.2
+     - +43.9
 
-The worst setup path of ``regfile_read`` at SS runs from the sequencer's read address (``read_addr[0]``) through the read decode and multiplexer into ``u_engine.u_rotation_real.input_y[16]``, and that of ``regfile_bypass`` from ``write_addr[6]`` into the same register. The feedthrough's input segment holds the block's worst setup path at both corners (``ft_in_data[357]`` at SS, ``ft_in_valid`` at FF). None of these paths passes through an SRAM.
+The feedthrough's input segment holds the block's worst setup path at both corners (``ft_in_data[73]`` at SS after the swaps, ``ft_in_data[389]`` at FF). Its paths carry the hold cells that the input's minimum delay of 0 needs at FF. None of these paths passes through an SRAM. In timing, every bit from ``ft_in_*`` to ``ft_out_*`` passes exactly two registers and nothing else reaches ``ft_out_*`` (``scripts/check_feedthrough.py`` on the final netlist of r28, 513 bits), and the bench run ``feedthrough`` checks the two-cycle latency in every cycle on RTL and on the final netlist (sign-off's bench and gate-simulation checks of r28).
 
 Failures
 --------

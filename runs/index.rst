@@ -380,6 +380,17 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 27,211 (clock tree)
      - 20 min for the clock tree
      - ``r27_port_alignment.rst``
+   * - r28
+     - 1d163be
+     - sign-off, from an empty build folder; SIGNOFF FAIL, 26 checks passed, on 2 pins over the slew limit and on pending rows that it closed
+     - +9.9
+     - 0.0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 13,396 cells, 105,092 placed
+     - 5 h 5 min, detailed route 2 h 48 min
+     - ``r28_scan_hold_margin.rst``
    * - r29
      - 1d163be with the input window of -30 to -10 ps (placement of r28)
      - clock tree and global route only, 3 threads, to judge the input-register window; setup met at global route, input registers up to 34.8 ps ahead
