@@ -200,3 +200,13 @@ Scan inputs in shift mode
 -------------------------
 
 The probe of run r27 found only 975 of 10,694 scan inputs timed for hold with the shift-mode constraints. On r28's clock-tree database, a session that read the kit's views unchanged timed 978 of them, and ``report_disabled_edges`` showed why: with the test enable held at 1, OpenSTA disables the rising arc from CLK to GCLK of every ICG, so no register behind a clock gate is clocked. ``scripts/timing_report.tcl`` reads copies of the views without that condition in shift mode, as the Timing report document describes, and sign-off's own shift-mode hold report of r28 ends at a register-file entry behind a clock gate (``u_engine.u_regfile.entry_data[1661]``), so sign-off clocks those registers. The probe's figure came from its own session, not from a gap in sign-off.
+
+Record
+------
+
+``signoff run signoff/tomball_snd.toml -j 14 --record --out build/signoff/record`` was then run on r28's build, with ``signoff/pending`` holding only the slew row. It wrote r28's figures to ``runs/signoff.csv`` and ended:
+
+.. code-block:: text
+
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN tomball_snd (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, record

@@ -42,7 +42,7 @@ Timing figures rest on the abstract fakeram timing views, so paths through the m
 
 - Data slew (run r28): two pins, 349.0 and 343.2 ps at SS against 320 ps, are the inputs of the east repeaters of feedthrough bits 2 and 4. A BUFx3 at the west strip drives each 151 um across the channel store's macros, where no repeater can stand, and the global-route stage's slew repair saw both within its 20% margin. The swaps on the routed block keep every footprint, so they could not mend them. Run r25 had 20 pins over, up to 571.8 ps, before commit 93d9ff2 repaired slew again after the hold cells were legal.
 - Input registers (run r28): the alignment left 170 input registers after their window of -15 to 0 ps, and the feedthrough inputs missed setup by up to 65 ps at global route, because a hold cell gives about 2.5 ps at SS for each ps at FF. The swap stage took them to +9.9 ps with 290 SLVT swaps. Commit 5549130 moves the window to -30 to -10 ps, which met setup at global route with every input register within 35 ps of the mean (run r29, `runs/r29_input_window.rst`). Not yet routed.
-- Record: runs/signoff.csv holds run r24's figures, and r28's sign-off found its cell area 13,396 um2 against the 13,039 recorded, outside the 2% band.
+- Record: r28's sign-off found its cell area 13,396 um2 against the 13,039 recorded from run r24, outside the 2% band. runs/signoff.csv now holds r28's figures, written by `signoff run signoff/tomball_snd.toml --record` on r28's build with the slew row as the only pending one, which ended SIGNOFF OPEN with 27 checks passed and the slew items open.
 - Hold cells: 12,251 in r28 against 19,132 in r25. The global-route stage now repairs hold with 25 ps on data paths and 15 ps on scan inputs (commit 1d163be), and its scan class fell from 10,224 to 2,299 (`runs/r28_scan_hold_margin.rst`).
 - Two mutants survive the bench: an inverted clock into one register-file entry's clock gate, and a read address that changes in idle cycles. `make survivors` proves each equivalent to the RTL in functional mode by k-induction (`tests/formal/`, `doc/verification.rst`), so no test of the specification can catch them.
 - The power and drop figures rest on the macro power that the requirements assume, and are estimates.
