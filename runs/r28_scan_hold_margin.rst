@@ -121,7 +121,7 @@ Sign-off ran every group on 14 jobs in 34 minutes:
    pending/port_skew/*: nothing fails under the pending row tomball_snd:clocks:port_skew/*: remove the row
    cell_area_um2: 13396, recorded as 13039 (within 261)
 
-The clocks check and the capacitance items failed only on pending rows whose misses r28 closed: port skew, clock-pin slew and capacitance all pass. The two pins over the slew limit are the inputs of ``place8570`` and ``place8566``, BUFx3 repeaters at x = 185 um in the east strip. Each is driven by a BUFx3 at x = 33.5 um in the west strip, on feedthrough bits 4 and 2 between the two stages, so each wire crosses the channel store's macros over 151 um, where no repeater can stand. The global-route stage repaired slew with a 20% margin and left those drivers in place, and the swaps keep every footprint. The fix is a stronger driver on the long crossings of the second stage ahead of the detailed route, not yet made.
+The clocks check and the capacitance items failed only on pending rows whose misses r28 closed: port skew, clock-pin slew and capacitance all pass. The two pins over the slew limit are the inputs of ``place8570`` and ``place8566``, BUFx3 repeaters at x = 185 um in the east strip. Each is driven by a BUFx3 at x = 33.5 um in the west strip, on feedthrough bits 4 and 2 between the two stages. The routed wire of each runs 149 um on M4 at y = 1.6 um, in the die's margin south of the core, below the macros' M1 to M4 obstructions, while a neighbouring bit (``net8575``) crosses on M6 over the macros. The global-route stage repaired slew with a 20% margin and left those drivers in place, and the swaps keep every footprint.
 
 .. list-table:: Sign-off of r25 and r28
    :header-rows: 1
