@@ -16,6 +16,20 @@ foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The die's margins south and north of the core pass under the macros' M1 to M4 obstructions, and in
+# run r28 two feedthrough crossings took the south one on M4 for 149 um, where their repeaters saw
+# 349 ps of slew. M2 and M4 are closed there, 0.2 um clear of the core's rails, so crossings go over
+# the macros on M6. A region adjustment of the global router left 47 nets in the margin (runs r30 and r31).
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set clearance [expr {[[ord::get_db_tech] getDbUnitsPerMicron] / 5}]
+foreach layer {M2 M4} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  odb::dbObstruction_create $block $tech_layer [$die xMin] [$die yMin] [$die xMax] [expr {[$core yMin] - $clearance}]
+  odb::dbObstruction_create $block $tech_layer [$die xMin] [expr {[$core yMax] + $clearance}] [$die xMax] [$die yMax]
+}
+
 global_route -congestion_iterations 100 -congestion_report_file $route_dir/congestion.rpt -verbose
 
 # Slew, setup and hold are repaired here, at every corner that sign-off times, with margins for what

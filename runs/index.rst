@@ -402,3 +402,25 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 27,478 (global route)
      - 29 min for the clock tree, 38 min for global route
      - ``r29_input_window.rst``
+   * - r30
+     - 5549130 with a region adjustment on M2 and M4 in the south margin (clock tree of r29)
+     - global route only, 4 threads; 47 nets still run in the margin
+     - +3.3 (global route)
+     - 0.0
+     - +0.4 (global route)
+     - 0
+     - 
+     - 27,555 (global route)
+     - 44 min for global route
+     - ``r30_die_margin.rst``
+   * - r31
+     - 5549130 with routing obstructions on M2 and M4 in the south and north margins (clock tree of r29)
+     - global route only, 8 threads; no net runs in the margin
+     - -56.9 (global route, one endpoint)
+     - -56.9
+     - -5.4 (global route)
+     - 0
+     - 
+     - 27,661 (global route)
+     - 37 min for global route
+     - ``r30_die_margin.rst``
