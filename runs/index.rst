@@ -411,7 +411,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 0
      - 
      - 27,555 (global route)
-     - 44 min for global route
+     - 34 min for global route
      - ``r30_die_margin.rst``
    * - r31
      - 5549130 with routing obstructions on M2 and M4 in the south and north margins (clock tree of r29)
@@ -422,5 +422,5 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 0
      - 
      - 27,661 (global route)
-     - 37 min for global route
+     - 35 min for global route
      - ``r30_die_margin.rst``
