@@ -2,7 +2,7 @@
 
 Tomball-SND is the uplink sounding separator and steering-angle compressor of a Wi-Fi 7 access point, built as one ASAP7 hard macro at 1.0 GHz. It takes the FFT's stream of one 80 MHz segment, separates eight spatial streams by accumulating the P-matrix inversion for every fourth tone in four 256x256 SRAMs, runs a Givens engine of one vectoring and two rotation CORDIC pipelines over each user's 4x2 channel block, and streams one 64-bit word of 802.11be MU codebook angles per user-tone to the MAC through a 1024-word FIFO of four 256x64 SRAMs. A 512-bit receive sample bus passes through with exactly two register stages. Software sets the stream-to-user map and starts a sounding over APB at 100 MHz.
 
-The design is not signed off. Run r28 is `make signoff` in a fresh clone of commit 1d163be with an empty build folder, one detailed route and no stage carried over, and took 5 h 5 min to the end of sign-off. Setup and hold pass in both modes at SS, TT and FF, and so do port skew, clock-pin slew, capacitance, DRC, LVS, IR drop, the RTL-to-netlist register check and the project's own checks (scan shift, four-state reset, feedthrough, Vt mix). Sign-off ends SIGNOFF FAIL with 26 checks passed, on two data pins over the 320 ps slew limit (349.0 ps at SS, on two feedthrough bits whose wires ran 149 um on M4 in the die's margin under the channel store), on the pending rows of the misses that r28 closed, and on the cell area against the figures recorded from run r24. Commit 5549130 clocks the input registers further ahead, which cleared setup at global route in run r29, and has not been routed. `signoff/pending` lists every miss with its figure.
+The design is not signed off. Run r28 is `make signoff` in a fresh clone of commit 1d163be with an empty build folder, one detailed route and no stage carried over, and took 5 h 5 min to the end of sign-off. Setup and hold pass in both modes at SS, TT and FF, and so do port skew, clock-pin slew, capacitance, DRC, LVS, IR drop, the RTL-to-netlist register check and the project's own checks (scan shift, four-state reset, feedthrough, Vt mix). Sign-off ends SIGNOFF FAIL with 26 checks passed, on two data pins over the 320 ps slew limit (349.0 ps at SS, on two feedthrough bits whose wires ran 149 um on M4 in the die's margin under the channel store), on the pending rows of the misses that r28 closed, and on the cell area against the figures recorded from run r24. Commit 5549130 clocks the input registers further ahead, which cleared setup at global route in run r29, and commit 42bee4e closes M2 and M4 in the die's margins, which kept every wire out of the south margin at global route in run r31. Neither has been routed. `signoff/pending` lists every miss with its figure.
 
 ![Routed layout of run r28, cells coloured by unit](runs/r28_final.png)
 
@@ -40,7 +40,7 @@ Timing figures rest on the abstract fakeram timing views, so paths through the m
 
 ## Open
 
-- Data slew (run r28): two pins, 349.0 and 343.2 ps at SS against 320 ps, are the inputs of the east repeaters of feedthrough bits 2 and 4. A BUFx3 in the west strip drives each to the east strip, and the router took both wires along the die's margin south of the core, on M4 for 149 um under the macros' M1 to M4 obstructions, where the other bits cross over the macros on M6. The global-route stage's slew repair saw both within its 20% margin, and the swaps on the routed block keep every footprint, so they could not mend them. Run r25 had 20 pins over, up to 571.8 ps, before commit 93d9ff2 repaired slew again after the hold cells were legal.
+- Data slew (run r28): two pins, 349.0 and 343.2 ps at SS against 320 ps, are the inputs of the east repeaters of feedthrough bits 2 and 4. A BUFx3 in the west strip drives each to the east strip, and the router took both wires along the die's margin south of the core, on M4 for 149 um under the macros' M1 to M4 obstructions, where the other bits cross over the macros on M6. The global-route stage's slew repair saw both within its 20% margin, and the swaps on the routed block keep every footprint, so they could not mend them. Commit 42bee4e puts routing obstructions on M2 and M4 in the margins, and at global route no net then ran in the south margin, against 132 without them (runs r29 and r31, `runs/r30_die_margin.rst`). Not yet routed. Run r25 had 20 pins over, up to 571.8 ps, before commit 93d9ff2 repaired slew again after the hold cells were legal.
 - Input registers (run r28): the alignment left 170 input registers after their window of -15 to 0 ps, and the feedthrough inputs missed setup by up to 65 ps at global route, because a hold cell gives about 2.5 ps at SS for each ps at FF. The swap stage took them to +9.9 ps with 290 SLVT swaps. Commit 5549130 moves the window to -30 to -10 ps, which met setup at global route with every input register within 35 ps of the mean (run r29, `runs/r29_input_window.rst`). Not yet routed.
 - Record: r28's sign-off found its cell area 13,396 um2 against the 13,039 recorded from run r24, outside the 2% band. runs/signoff.csv now holds r28's figures, written by `signoff run signoff/tomball_snd.toml --record` on r28's build with the slew row as the only pending one, which ended SIGNOFF OPEN with 27 checks passed and the slew items open.
 - Hold cells: 12,251 in r28 against 19,132 in r25. The global-route stage now repairs hold with 25 ps on data paths and 15 ps on scan inputs (commit 1d163be), and its scan class fell from 10,224 to 2,299 (`runs/r28_scan_hold_margin.rst`).
