@@ -144,6 +144,8 @@ set route_hold_margin 25
 # 95% of them in run r25, against about 30 ps on data inputs, and at 25 ps most scan paths took a
 # hold cell that they did not need (run r27)
 set route_scan_hold_margin 15
+# the last pass, on the final global route, where the estimate is within about 5 ps of extraction
+set route_final_hold_margin 10
 set min_clock_layer M4
 # capacity held back per layer in global routing: more on M2 and M3, which carry the pin access
 set layer_adjustment {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25}

@@ -76,13 +76,20 @@ global_route -congestion_iterations 100 -congestion_report_file $route_dir/conge
 # global route showed 24 pins over the slew limit, and the routed block 20, up to 572 ps at the end
 # of a 176 um wire and on hold cells among others. Slew is repaired once more on this route, and the
 # few changed nets are routed incrementally.
+# The hold passes above saw the first route's wires and placement estimates for their new nets. In
+# run r32 a scan input that met its 15 ps there missed by 5.4 ps on the final route and by 7.8 ps
+# once extracted, on a bare wire from a register that the swaps could not slow, so hold is repaired
+# once more on the final route (run r33: 6 cells, worst hold from -5.4 to +10.1 ps).
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin
+repair_timing -hold -hold_margin $route_final_hold_margin -setup_margin $route_setup_margin \
+  -max_buffer_percent $hold_buffer_percent
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $route_dir/congestion_slew.rpt
 check_placement -verbose
 global_connect
+puts "hold cells after the final pass: [hold_cell_classes]"
 
 write_checkpoint $route_dir global_route
 write_guides $route_dir/global_route.guide
