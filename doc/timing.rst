@@ -124,9 +124,9 @@ Electrical
 Register-file and feedthrough slack
 -----------------------------------
 
-Worst slack in functional mode, from the final database of run r28 (commit 1d163be, ``make signoff`` from an empty build folder) and sign-off's extracted parasitics, as ``make own-checks`` times them. ``make handoff`` writes the same table for SS, TT and FF to ``build/tomball_snd/final/handoff/timing/func/summary.txt``, and the worst path of each row to ``timing_SS.txt``, ``timing_TT.txt`` and ``timing_FF.txt`` beside it.
+Worst slack in functional mode, from the final database of run r32 (commit a590f33, ``make signoff`` from an empty build folder) and sign-off's extracted parasitics, as ``make own-checks`` times them. ``make handoff`` writes the same table for SS, TT and FF to ``build/tomball_snd/final/handoff/timing/func/summary.txt``, and the worst path of each row to ``timing_SS.txt``, ``timing_TT.txt`` and ``timing_FF.txt`` beside it.
 
-.. list-table:: Worst slack, run r28, commit 1d163be (ps)
+.. list-table:: Worst slack, run r32, commit a590f33 (ps)
    :header-rows: 1
 
    * - group or segment
@@ -135,37 +135,37 @@ Worst slack in functional mode, from the final database of run r28 (commit 1d163
      - setup, FF
      - hold, FF
    * - ``regfile_read``
-     - +40.9
-     - +40.0
-     - +430.2
-     - +13.2
+     - +18.1
+     - +40.5
+     - +426.5
+     - +13.6
    * - ``regfile_bypass``
-     - +71.9
-     - +134.6
-     - +435.0
-     - +50.4
+     - +73.7
+     - +132.3
+     - +451.1
+     - +51.9
    * - ``regfile_write``
-     - +215.5
-     - +54.8
-     - +565.1
-     - +21.8
+     - +258.7
+     - +56.8
+     - +591.7
+     - +22.2
    * - ``ft_input``
-     - +9.9
-     - +101.5
-     - +201.8
-     - +31.4
+     - +10.4
+     - +85.7
+     - +212.1
+     - +33.8
    * - ``ft_stages``
-     - +482.8
-     - +85.4
-     - +646.1
-     - +39.3
+     - +535.5
+     - +58.3
+     - +684.2
+     - +23.7
    * - ``ft_output``
-     - +220.3
-     - +87.1
-     - +317.2
-     - +43.9
+     - +218.4
+     - +97.0
+     - +315.9
+     - +48.5
 
-The feedthrough's input segment holds the block's worst setup path at both corners (``ft_in_data[73]`` at SS after the swaps, ``ft_in_data[389]`` at FF). Its paths carry the hold cells that the input's minimum delay of 0 needs at FF. None of these paths passes through an SRAM. In timing, every bit from ``ft_in_*`` to ``ft_out_*`` passes exactly two registers and nothing else reaches ``ft_out_*`` (``scripts/check_feedthrough.py`` on the final netlist of r28, 513 bits), and the bench run ``feedthrough`` checks the two-cycle latency in every cycle on RTL and on the final netlist (sign-off's bench and gate-simulation checks of r28).
+The register file's worst read path runs from the sequencer's read address to a rotation pipeline's input register. The feedthrough's input segment holds the worst setup path at TT and FF (``ft_in_data[127]``), and its paths carry the hold cells that the input's minimum delay of 0 needs at FF. None of these paths passes through an SRAM. In timing, every bit from ``ft_in_*`` to ``ft_out_*`` passes exactly two registers and nothing else reaches ``ft_out_*`` (``scripts/check_feedthrough.py`` on the final netlist of r32, 513 bits), and the bench run ``feedthrough`` checks the two-cycle latency in every cycle on RTL and on the final netlist (sign-off's bench and gate-simulation checks of r32).
 
 Failures
 --------

@@ -424,3 +424,25 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 27,661 (global route)
      - 35 min for global route
      - ``r30_die_margin.rst``
+   * - r32
+     - a590f33
+     - sign-off, from an empty build folder; SIGNOFF FAIL, 27 checks passed, on hold at one scan input and on the slew row that it closed
+     - +10.0
+     - 0.0
+     - -7.8 (FF)
+     - 0
+     - 0
+     - 13,504 cells, 105,564 placed
+     - 4 h 47 min, detailed route 2 h 33 min
+     - ``r32_clean_run.rst``
+   * - r33
+     - a0c65e3's global-route stage in a clone of a590f33 (clock tree of r32)
+     - global route only, 4 threads; a last hold pass on the final route took 6 cells
+     - -56.9 (global route, one endpoint)
+     - -56.9
+     - +10.1 (global route)
+     - 0
+     - 
+     - 27,661 (global route)
+     - 46 min for global route
+     - ``r32_clean_run.rst``

@@ -2,48 +2,46 @@
 
 Tomball-SND is the uplink sounding separator and steering-angle compressor of a Wi-Fi 7 access point, built as one ASAP7 hard macro at 1.0 GHz. It takes the FFT's stream of one 80 MHz segment, separates eight spatial streams by accumulating the P-matrix inversion for every fourth tone in four 256x256 SRAMs, runs a Givens engine of one vectoring and two rotation CORDIC pipelines over each user's 4x2 channel block, and streams one 64-bit word of 802.11be MU codebook angles per user-tone to the MAC through a 1024-word FIFO of four 256x64 SRAMs. A 512-bit receive sample bus passes through with exactly two register stages. Software sets the stream-to-user map and starts a sounding over APB at 100 MHz.
 
-The design is not signed off. Run r28 is `make signoff` in a fresh clone of commit 1d163be with an empty build folder, one detailed route and no stage carried over, and took 5 h 5 min to the end of sign-off. Setup and hold pass in both modes at SS, TT and FF, and so do port skew, clock-pin slew, capacitance, DRC, LVS, IR drop, the RTL-to-netlist register check and the project's own checks (scan shift, four-state reset, feedthrough, Vt mix). Sign-off ends SIGNOFF FAIL with 26 checks passed, on two data pins over the 320 ps slew limit (349.0 ps at SS, on two feedthrough bits whose wires ran 149 um on M4 in the die's margin under the channel store), on the pending rows of the misses that r28 closed, and on the cell area against the figures recorded from run r24. Commit 5549130 clocks the input registers further ahead, which cleared setup at global route in run r29, and commit 42bee4e closes M2 and M4 in the die's margins, which kept every wire out of the south margin at global route in run r31. Neither has been routed. `signoff/pending` lists every miss with its figure.
+The design is not signed off. Run r32 is `make signoff` in a fresh clone of commit a590f33 with an empty build folder, one detailed route and no stage carried over, and took 4 h 47 min to the end of sign-off. Setup passes in both modes at SS, TT and FF, and so do data and clock slew, capacitance, port skew, DRC, LVS, IR drop, the record, the RTL-to-netlist register check and the project's own checks (scan shift, four-state reset, feedthrough, Vt mix). Sign-off ends SIGNOFF FAIL with 27 checks passed, on hold at one scan input (7.8 ps short at FF, a bare wire from the channel store to the east feedthrough strip) and on the pending slew row that r32 closed. Commit a0c65e3 repairs hold once more on the final global route, which took worst hold there from -5.4 to +10.1 ps in run r33. It has not been routed. `signoff/pending` lists the open miss with its figure.
 
-![Routed layout of run r28, cells coloured by unit](runs/r28_final.png)
+![Routed layout of run r32, cells coloured by unit](runs/r32_final.png)
 
 RTL freeze: commit 8ce0e8e. One change followed it, with its reason in the commit: the channel store registers its sums ahead of the SRAM write (7094277), because the write data missed setup by 48 ps at global route (run r06). The outline that 52% utilization of the synthesized scan netlist gives at 1.3 to 1 is a core of 252.720 x 194.400 um and a die of 257.040 x 198.720 um (51,079 um2), which the limits hold as a goal. The flow holds that outline fixed. Later RTL changes need a reason from a report, a review or a failing test, written in the commit.
 
 ## Targets and measured results
 
-Figures come from run r28, `make signoff` at commit 1d163be (see above), unless a row names another run.
+Figures come from run r32, `make signoff` at commit a590f33 (see above), unless a row names another run.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, setup WNS >= 0 | +9.9 ps at SS, +136.1 ps at TT, +201.8 ps at FF (sign-off, extracted, functional mode), after 290 SLVT swaps; shift mode +443.3 ps at SS | r28, 1d163be |
-| hold at SS and FF | >= 0 | +17.2 ps at SS, +14.4 ps at TT, +5.3 ps at FF, after 12 RVT swaps | r28, 1d163be |
-| register-file read with bypass, SS | one cycle | setup: read +40.9 ps, bypass +71.9 ps, write +215.5 ps; hold +40.0, +134.6, +54.8 ps (`scripts/timing_report.tcl` on sign-off's parasitics) | r28, 1d163be |
-| register-file read with bypass, FF | one cycle | setup: read +430.2 ps, bypass +435.0 ps, write +565.1 ps; hold +13.2, +50.4, +21.8 ps | r28, 1d163be |
-| port registers near the mean clock arrival | 50 ps at every corner | 23.8 ps at SS, 27.0 ps at TT, 29.3 ps at FF | r28, 1d163be |
-| clock-pin slew | 60 ps (sign-off, TT) | 35.2 ps | r28, 1d163be |
-| data slew and capacitance | 320 ps, Liberty capacitance | 2 pins over at SS (349.0 and 343.2 ps), 1 at TT (320.3 ps), none at FF: **fails**; capacitance passes (worst 16.3 fF of 23.0) | r28, 1d163be |
-| sounding time, four Nc = 2 users back to back | at most 42,000 cycles | 40,156 cycles | bench run `workload`, r28, 1d163be |
-| feedthrough latency | exactly two cycles | two cycles in every cycle of bench run `feedthrough`; 513 bits, two registers each, in the routed netlist (`scripts/check_feedthrough.py`) | bench and netlist, r28, 1d163be |
-| utilization at floorplan | 52% | 52.2% with the synthesis that keeps every register, 56.1% routed (sign-off) | r20, r28 |
-| outline | about 1.3 to 1, at most 51,080 um2 | die 257.040 x 198.720 um, 51,079 um2 | r28, 1d163be |
-| cells | about 90,000 planned (`doc/specification.rst`, Size) | 89,757 after synthesis, 105,092 placed after the swaps (fillers aside) | r28, 1d163be |
-| SLVT share | at most 32% of cells | 0.3% of cells (`scripts/check_vt.py`) | r28, 1d163be |
-| static IR drop | at most 3% per rail | 1.78% (12.4 mV) on VDD, 1.73% on VSS, fed over the M9 pin shapes; an estimate, since the macros' 5 and 2 mW are assumed | r28, 1d163be |
-| power | | 64.4 mW on the workload, 50.6 mW of it the assumed macro power; an estimate | r28, 1d163be |
-| DRC, LVS, routing | clean | DRC 0 (stock-block rules aside), LVS pass, 0 router violations | r28, 1d163be |
-| scan | 16 chains, full scan | 16 chains of 10,694 flops shift in the final netlist (`scripts/scan_shift.sh`) | r28, 1d163be |
-| coverage | 90% of lines and branches | 100% of lines and branches | r28, 1d163be |
-| mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20; both survivors proved equivalent (`make survivors`) | r28, 1d163be |
-| equivalence, structure, crossings, gate simulation | pass | pass on the final database (gate simulation 20 of 20 runs) | r28, 1d163be |
-| build time | | 5 h 5 min from an empty build folder to the end of sign-off, with one detailed route of 2 h 48 min at a peak of 37.2 GB | r28, 1d163be |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, setup WNS >= 0 | +10.0 ps at SS, +142.6 ps at TT, +212.1 ps at FF (sign-off, extracted, functional mode), after 17 SLVT swaps; shift mode +447.4 ps at SS | r32, a590f33 |
+| hold at SS and FF | >= 0 | -4.8 ps at SS, -4.9 ps at TT, -7.8 ps at FF on one scan input, in both modes: **fails**; every other endpoint meets hold (the next worst is 0.07 ps short at FF), after 10 RVT swaps | r32, a590f33 |
+| register-file read with bypass, SS | one cycle | setup: read +18.1 ps, bypass +73.7 ps, write +258.7 ps; hold +40.5, +132.3, +56.8 ps (`scripts/timing_report.tcl` on sign-off's parasitics) | r32, a590f33 |
+| register-file read with bypass, FF | one cycle | setup: read +426.5 ps, bypass +451.1 ps, write +591.7 ps; hold +13.6, +51.9, +22.2 ps | r32, a590f33 |
+| port registers near the mean clock arrival | 50 ps at every corner | 40.3 ps at SS, 29.8 ps at TT, 23.8 ps at FF | r32, a590f33 |
+| clock-pin slew | 60 ps (sign-off, TT) | 53.7 ps | r32, a590f33 |
+| data slew and capacitance | 320 ps, Liberty capacitance | no pin over at SS, TT or FF in either mode (worst 286.4 ps at SS); capacitance worst 16.4 fF of 23.0 | r32, a590f33 |
+| sounding time, four Nc = 2 users back to back | at most 42,000 cycles | 40,156 cycles | bench run `workload`, r32, a590f33 |
+| feedthrough latency | exactly two cycles | two cycles in every cycle of bench run `feedthrough`; 513 bits, two registers each, in the routed netlist (`scripts/check_feedthrough.py`) | bench and netlist, r32, a590f33 |
+| utilization at floorplan | 52% | 52.2% with the synthesis that keeps every register, 56.3% routed (sign-off) | r20, r32 |
+| outline | about 1.3 to 1, at most 51,080 um2 | die 257.040 x 198.720 um, 51,079 um2 | r32, a590f33 |
+| cells | about 90,000 planned (`doc/specification.rst`, Size) | 89,757 after synthesis, 105,564 placed after the swaps (fillers aside) | r32, a590f33 |
+| SLVT share | at most 32% of cells | 0.0% of cells, 51 of 105,564 (`scripts/check_vt.py`) | r32, a590f33 |
+| static IR drop | at most 3% per rail | 1.77% (12.4 mV) on VDD, 1.72% on VSS, fed over the M9 pin shapes; an estimate, since the macros' 5 and 2 mW are assumed | r32, a590f33 |
+| power | | 64.2 mW on the workload, 50.6 mW of it the assumed macro power; an estimate | r32, a590f33 |
+| DRC, LVS, routing | clean | DRC 0 (stock-block rules aside), LVS pass, 0 router violations | r32, a590f33 |
+| scan | 16 chains, full scan | 16 chains of 10,694 flops shift in the final netlist (`scripts/scan_shift.sh`) | r32, a590f33 |
+| coverage | 90% of lines and branches | 100% of lines and branches | r32, a590f33 |
+| mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20; both survivors proved equivalent (`make survivors`) | r32, a590f33 |
+| equivalence, structure, crossings, gate simulation | pass | pass on the final database (gate simulation 20 of 20 runs) | r32, a590f33 |
+| build time | | 4 h 47 min from an empty build folder to the end of sign-off, with one detailed route of 2 h 33 min at a peak of 39.8 GB | r32, a590f33 |
 
-Timing figures rest on the abstract fakeram timing views, so paths through the macros are estimates. `runs/index.rst` lists every run, `runs/r28_scan_hold_margin.rst` gives each stage's wall time and memory, and `signoff/pending` lists every open item with its figure.
+Timing figures rest on the abstract fakeram timing views, so paths through the macros are estimates. `runs/index.rst` lists every run, `runs/r32_clean_run.rst` gives each stage's wall time and memory, and `signoff/pending` lists every open item with its figure.
 
 ## Open
 
-- Data slew (run r28): two pins, 349.0 and 343.2 ps at SS against 320 ps, are the inputs of the east repeaters of feedthrough bits 2 and 4. A BUFx3 in the west strip drives each to the east strip, and the router took both wires along the die's margin south of the core, on M4 for 149 um under the macros' M1 to M4 obstructions, where the other bits cross over the macros on M6. The global-route stage's slew repair saw both within its 20% margin, and the swaps on the routed block keep every footprint, so they could not mend them. Commit 42bee4e puts routing obstructions on M2 and M4 in the margins, and at global route no net then ran in the south margin, against 132 without them (runs r29 and r31, `runs/r30_die_margin.rst`). Not yet routed. Run r25 had 20 pins over, up to 571.8 ps, before commit 93d9ff2 repaired slew again after the hold cells were legal.
-- Input registers (run r28): the alignment left 170 input registers after their window of -15 to 0 ps, and the feedthrough inputs missed setup by up to 65 ps at global route, because a hold cell gives about 2.5 ps at SS for each ps at FF. The swap stage took them to +9.9 ps with 290 SLVT swaps. Commit 5549130 moves the window to -30 to -10 ps, which met setup at global route with every input register within 35 ps of the mean (run r29, `runs/r29_input_window.rst`). Not yet routed.
-- Record: r28's sign-off found its cell area 13,396 um2 against the 13,039 recorded from run r24, outside the 2% band. runs/signoff.csv now holds r28's figures, written by `signoff run signoff/tomball_snd.toml --record` on r28's build with the slew row as the only pending one, which ended SIGNOFF OPEN with 27 checks passed and the slew items open.
-- Hold cells: 12,251 in r28 against 19,132 in r25. The global-route stage now repairs hold with 25 ps on data paths and 15 ps on scan inputs (commit 1d163be), and its scan class fell from 10,224 to 2,299 (`runs/r28_scan_hold_margin.rst`).
+- Hold (run r32): one scan input misses, 4.8 ps at SS, 4.9 ps at TT and 7.8 ps at FF in both modes, and a second one by 0.07 ps at FF. The path is a bare wire from `u_store.write_word[3][18]` to the scan input of the output register `u_feedthrough.out_data[201]`, which is clocked 50 ps later at FF. It met the scan pass's 15 ps at the first global route and missed by 5.4 ps on the final one, and the hold swaps on the routed block find no cell on it to slow. Commit a0c65e3 repairs hold once more on the final global route, which took 6 cells and left worst hold at +10.1 ps there (run r33, `runs/r32_clean_run.rst`). Not yet routed.
+- Setup at global route: one endpoint, `u_store.write_word[2][46]`, reads -56.9 ps at global route, because its launch register sits 161 ps later in the gated tree than its capture register and the path carries four delay cells for the hold of other start points. The swaps take it to +10.0 ps on the routed block (runs r28 and r32).
 - Two mutants survive the bench: an inverted clock into one register-file entry's clock gate, and a read address that changes in idle cycles. `make survivors` proves each equivalent to the RTL in functional mode by k-induction (`tests/formal/`, `doc/verification.rst`), so no test of the specification can catch them.
 - The power and drop figures rest on the macro power that the requirements assume, and are estimates.
 
