@@ -15,7 +15,7 @@ Figures come from run r32, `make signoff` at commit a590f33 (see above), unless 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, setup WNS >= 0 | +10.0 ps at SS, +142.6 ps at TT, +212.1 ps at FF (sign-off, extracted, functional mode), after 17 SLVT swaps; shift mode +447.4 ps at SS | r32, a590f33 |
-| hold at SS and FF | >= 0 | -4.8 ps at SS, -4.9 ps at TT, -7.8 ps at FF on one scan input, in both modes: **fails**; every other endpoint meets hold (the next worst is 0.07 ps short at FF), after 10 RVT swaps | r32, a590f33 |
+| hold at SS and FF | >= 0 | -4.8 ps at SS, -4.9 ps at TT, -7.8 ps at FF on one scan input, in both modes: **fails**; a second scan input misses by 0.07 ps at FF, and every other endpoint meets hold, after 10 RVT swaps | r32, a590f33 |
 | register-file read with bypass, SS | one cycle | setup: read +18.1 ps, bypass +73.7 ps, write +258.7 ps; hold +40.5, +132.3, +56.8 ps (`scripts/timing_report.tcl` on sign-off's parasitics) | r32, a590f33 |
 | register-file read with bypass, FF | one cycle | setup: read +426.5 ps, bypass +451.1 ps, write +591.7 ps; hold +13.6, +51.9, +22.2 ps | r32, a590f33 |
 | port registers near the mean clock arrival | 50 ps at every corner | 40.3 ps at SS, 29.8 ps at TT, 23.8 ps at FF | r32, a590f33 |
