@@ -446,3 +446,14 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 27,661 (global route)
      - 46 min for global route
      - ``r32_clean_run.rst``
+   * - r34
+     - 289541c with a routed hold repair script outside the flow (swapped database of r32)
+     - detailed route of 11 delay cells on the routed block, 6 threads; stopped after the first pass with 1,372 violations
+     - 
+     - 
+     - 
+     - 
+     - 1,372 (router, first pass)
+     - 
+     - 1 h 19 min for the first pass, 37.8 GB
+     - ``r32_clean_run.rst``

@@ -153,3 +153,17 @@ The fix has not been routed. Its cost in the detailed route is six cells more.
      - 4 h 47 min
 
 The port registers moved as the new window asks: the earliest input register at SS sits 40.3 ps before the mean, within the 50 ps limit, and setup swaps fell from 296 to 18. The clock-pin slew rose to 53.7 ps at TT on a register-file entry, within its 60 ps limit. This run did not re-record ``runs/signoff.csv``, since its figures lie within the record's bands.
+
+Trial r34: delay cells on the routed block
+------------------------------------------
+
+A routed hold repair was tried on r32's swapped database, on 6 threads, as a stage script that is not part of the flow. It read the extracted SPEF, ran ``repair_timing -hold`` at 5 ps between ``global_route -start_incremental`` and ``-end_incremental``, destroyed the wires of every net whose pins changed, and ran ``detailed_route``. With ``estimate_parasitics -placement`` ahead of the SPEF, ``repair_timing`` stopped on ``EST-0104 inconsistent parasitics state``. Without it:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 11 hold buffers.
+   eco_hold: 11 cells added, 22 nets routed again
+   [INFO DRT-0199]   Number of violations = 1372.
+   [INFO DRT-0267] cpu time = 07:41:48, elapsed time = 01:19:06, memory = 36810.96 (MB), peak = 37835.30 (MB)
+
+The router's first pass swept the whole die and took as long and as much memory as a pass of the full route, and left 1,372 violations around the new cells. The trial was stopped there. A routed repair of a few cells therefore costs about a full detailed route on this block, so hold is repaired ahead of the detailed route (commit a0c65e3) and not after it.
