@@ -85,7 +85,7 @@ Ports
      - ``clk``
      - north
      - 450 ps
-     - AXI4-Stream valid, and last word of a user
+     - AXI4-Stream valid, and last word of a pair
    * - ``fb_tready``
      - in
      - 1
@@ -162,7 +162,7 @@ Budgets are the external delay at each port, counted from the mean clock arrival
 Resets and readiness
 --------------------
 
-``rst_n`` passes through a two-flop synchronizer, so the core enters and leaves reset two or three ``clk`` edges after ``rst_n`` changes. The core is out of reset in exactly the cycles in which ``snd_tready`` is high. In the other cycles the block accepts no beat on any port, ``fb_tvalid`` and ``ft_out_valid`` are low, and the feedback FIFO is emptied. The first cycle in which ``snd_tready`` is high is the first cycle after the reset ends, and a beat presented then on ``snd_*`` or ``ft_in_*`` is taken.
+``rst_n`` passes through a two-flop synchronizer and one more register, so the core enters and leaves reset two or three ``clk`` edges after ``rst_n`` changes. A low pulse on ``rst_n`` that no rising edge of ``clk`` samples may be missed. The core is out of reset in exactly the cycles in which ``snd_tready`` is high, the first cycle of a core reset included. In the other cycles the block accepts no beat on any port, ``fb_tvalid`` and ``ft_out_valid`` are low, and the feedback FIFO is emptied. The first cycle in which ``snd_tready`` is high is the first cycle after the reset ends, and a beat presented then on ``snd_*`` or ``ft_in_*`` is taken.
 
 ``presetn`` passes through a two-flop synchronizer in the ``pclk`` domain. ``apb_pready`` is low while the APB domain is in reset, and every register returns to its reset value.
 
@@ -197,12 +197,12 @@ Feedback stream
 Feedthrough
 -----------
 
-``ft_out_valid`` in cycle t equals ``ft_in_valid`` in cycle t - 2, where a beat counts only if presented in a cycle with ``snd_tready`` high. When ``ft_out_valid`` is high, ``ft_out_data`` in cycle t equals ``ft_in_data`` in cycle t - 2. When it is low, ``ft_out_data`` holds the data of the last beat shown with ``ft_out_valid`` high, and is unknown before the first such beat.
+``ft_out_valid`` in cycle t equals ``ft_in_valid`` in cycle t - 2, where a beat counts only if presented in a cycle with ``snd_tready`` high. When ``ft_out_valid`` is high, ``ft_out_data`` in cycle t equals ``ft_in_data`` in cycle t - 2. When it is low, ``ft_out_data`` holds the data of the last beat shown with ``ft_out_valid`` high, and is unknown before the first such beat. A beat whose output cycle falls in a core reset is dropped.
 
 Registers
 ---------
 
-The APB port has no wait states: ``apb_pready`` is high whenever the APB domain is out of reset. Addresses are byte addresses, and bits 1:0 are ignored. An access to an address that holds no register completes with ``apb_pslverr`` high, reads 0 and writes nothing. Fields not listed read 0 and ignore writes.
+The APB port has no wait states: ``apb_pready`` is high whenever the APB domain is out of reset. A transfer whose setup phase meets the end of an APB reset waits with ``apb_pready`` low and completes in the first cycle after it. Read data and ``apb_pslverr`` are those of the transfer's address in the cycle before it completes. Addresses are byte addresses, and bits 1:0 are ignored. An access to an address that holds no register completes with ``apb_pslverr`` high, reads 0 and writes nothing. Fields not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -248,13 +248,13 @@ The APB port has no wait states: ``apb_pready`` is high whenever the APB domain 
      - 2 STORE_FREE
      - RO
      - 0
-     - the channel store is free, so a request is acknowledged at once
+     - the channel store is free, from the load of a sounding's last user-tone or an abort until the next acknowledge, and 0 during a core reset; with CORE_READY 1, a request is then acknowledged at once
    * -
      -
      - 3 ENGINE_BUSY
      - RO
      - 0
-     - the store holds a sounding or user-tones are in the engine
+     - the store holds a complete sounding, or user-tones are in the engine
    * -
      -
      - 4 CORE_READY
@@ -278,7 +278,7 @@ The APB port has no wait states: ``apb_pready`` is high whenever the APB domain 
      - 10 CORE_RESET
      - W1C
      - 0
-     - the core has been reset (set after power-up too)
+     - the core has been reset (set after power-up too); set once for each core reset, also when the W1C falls during the reset. Core resets closer together than the report's handshake (about three ``pclk`` cycles) may set it once. An APB reset before the report of a core reset has been acknowledged sets CORE_RESET once more after the APB reset
    * -
      -
      - 11 WITHDRAWN
@@ -290,7 +290,7 @@ The APB port has no wait states: ``apb_pready`` is high whenever the APB domain 
      - 13:12 ERROR_CODE
      - RO
      - 0
-     - code of the last abort: 1, 2 or 3 as in the sounding stream table
+     - code of the last abort: 1, 2 or 3 as in the sounding stream table; kept across a core reset, and 0 after an APB reset until the next abort
    * - 0x00C
      - DROPPED
      - 15:0 COUNT
@@ -298,7 +298,7 @@ The APB port has no wait states: ``apb_pready`` is high whenever the APB domain 
      - 0
      - beats dropped since the last core reset, saturating at 65,535
 
-The core-side fields of STATUS and DROPPED reach the APB domain through synchronizers, within ten ``pclk`` cycles of the event. DROPPED is copied as one word under a synchronized handshake, so it never shows a mixture of two counts.
+The core-side fields of STATUS and DROPPED reach the APB domain through synchronizers, within ten ``pclk`` cycles of the event, also when a core reset follows the event. Each DONE or ERROR event is seen however closely events follow each other, and ERROR_CODE then holds the code of the last abort. DROPPED is copied as one word under a synchronized handshake, so it never shows a mixture of two counts. During a core reset DROPPED keeps the count reached before the reset, and within ten ``pclk`` cycles after the reset ends it shows the count since the reset. After an APB reset, DROPPED shows the core's count again within ten ``pclk`` cycles.
 
 Requests that meet
 ------------------
@@ -310,10 +310,14 @@ Requests that meet
      - outcome
    * - START written while PENDING is 1
      - no effect; one request stays pending
+   * - START written while ARMED is 1
+     - PENDING stays 1 until that sounding has been loaded into the engine or has aborted. Only a core reset cancels an armed sounding
    * - START written while the store holds a sounding or is filling
      - PENDING stays 1 until the store is free, then the core arms
+   * - START written while CORE_READY is 0 (during a core reset or before its report has been acknowledged)
+     - the request is withdrawn, with WITHDRAWN set, or taken once CORE_READY is 1. Either outcome is allowed, and the request never stays pending
    * - MAP written while a request is pending or a sounding runs
-     - MAP changes, and is used by the next START written after it; the pending or running sounding keeps the map copied when its START was written
+     - MAP changes, and is used by the next START that takes effect; the pending or running sounding keeps the map copied when its START was written
    * - W1C of a STATUS bit in the cycle that sets it
      - the bit stays set
    * - core reset while a request is pending

@@ -43,11 +43,11 @@ Core units
 ----------
 
 ``feedthrough_pipe``
-   ``clk``, ``rst_n``, ``test_enable``, ``accept``, ``in_data[511:0]``, ``in_valid``, ``out_data[511:0]``, ``out_valid``.
-   Two register stages. Stage 1 holds 512 data flops clocked every cycle and a valid flop that takes ``in_valid & accept``. Stage 2 holds 512 data flops behind one ``clock_gate`` enabled by the stage-1 valid, and a valid flop on the free-running clock. Both valid flops reset to 0. ``accept`` is the top's ``core_ready`` register, so a beat passes only when it is presented in a cycle in which ``snd_tready`` is high.
+   ``clk``, ``rst_n``, ``rst_next_n``, ``test_enable``, ``accept``, ``in_data[511:0]``, ``in_valid``, ``out_data[511:0]``, ``out_valid``.
+   Two register stages. Stage 1 holds 512 data flops clocked every cycle and a valid flop that takes ``in_valid & accept``. Stage 2 holds 512 data flops behind one ``clock_gate`` enabled by the stage-1 valid, and a valid flop on the free-running clock that takes the stage-1 valid ANDed with ``rst_next_n``. Both valid flops reset to 0. ``accept`` is the top's ``core_ready`` register, which drives ``snd_tready``, so a beat passes only when it is presented in a cycle in which ``snd_tready`` is high. ``rst_next_n`` is the unit's reset one cycle ahead (the synchronizer's output), so ``out_valid`` is low and stage 2 is closed in the first cycle of a core reset.
 
 ``sounding_ingest``
-   ``clk``, ``rst_n``, ``tdata[95:0]``, ``tvalid``, ``tlast``, ``tuser[2:0]``, ``tready`` (input: the top's ``core_ready``), ``arm`` (pulse), ``store_released`` (pulse), ``accumulate_idle``, outputs ``armed``, ``store_full``, ``store_free``, ``kept_valid``, ``kept_tone[7:0]``, ``kept_symbol[2:0]``, ``kept_data[95:0]``, ``abort`` (pulse), ``abort_code[1:0]``, ``dropped_count[15:0]``.
+   ``clk``, ``rst_n``, ``tdata[95:0]``, ``tvalid``, ``tlast``, ``tuser[2:0]``, ``tready`` (input: the top's ``core_ready``, which is low in every cycle of a core reset), ``arm`` (pulse), ``store_released`` (pulse), ``accumulate_idle``, outputs ``armed``, ``store_full``, ``store_free``, ``kept_valid``, ``kept_tone[7:0]``, ``kept_symbol[2:0]``, ``kept_data[95:0]``, ``abort`` (pulse), ``abort_code[1:0]``, ``dropped_count[15:0]``.
    Keeps the symbol boundaries, runs the store state (free, armed, filling, full) and checks each symbol. ``kept_*`` is registered and pulses once for each kept beat of a sounding, one cycle after the beat was accepted. ``store_full`` rises once the sounding's last beat has been accepted and ``accumulate_idle`` shows its write done, and falls with ``store_released``.
 
 ``channel_store``
@@ -59,12 +59,12 @@ Core units
    Contains ``givens_sequencer``, ``givens_regfile``, ``cordic_vectoring``, two ``cordic_rotation`` and ``angle_quantizer``. ``pair_user[2p+1:2p]`` and ``pair_nc[2p+1:2p]`` are the map of pair p for the sounding in the store. A user-tone is loaded only in the interval in which ``credit_take`` pulses, and only when ``credit_available`` was high. ``word_valid`` pulses once for each user-tone in load order, with ``word_last`` on tone 249 of each pair. ``store_released`` pulses with the load of the sounding's last user-tone (or at once when no pair is active), and ``sounding_done`` pulses with the sounding's last word (or with ``store_released`` when no pair is active). ``engine_busy`` is high while any slot holds a user-tone.
 
 ``feedback_buffer``
-   ``clk``, ``rst_n``, ``test_enable``, ``word_valid``, ``word_data[63:0]``, ``word_last``, ``credit_take``, ``credit_available``, ``fb_tdata[63:0]``, ``fb_tvalid``, ``fb_tlast``, ``fb_tready``.
-   A 1024-word FIFO over four ``sram_256x64``, word w in macro ``w mod 4``. It keeps a count of reserved entries, which ``credit_take`` raises and a word's transfer on the stream lowers. ``credit_available`` is high while fewer than 1024 entries are reserved. Bit 63 of a stored word carries ``word_last``, and ``fb_tdata[63]`` is driven 0. The stream outputs come from registers.
+   ``clk``, ``rst_n``, ``rst_next_n``, ``test_enable``, ``word_valid``, ``word_data[63:0]``, ``word_last``, ``credit_take``, ``credit_available``, ``fb_tdata[63:0]``, ``fb_tvalid``, ``fb_tlast``, ``fb_tready``.
+   A 1024-word FIFO over four ``sram_256x64``, word w in macro ``w mod 4``. It keeps a count of reserved entries, which ``credit_take`` raises and a word's transfer on the stream lowers. ``credit_available`` is high while fewer than 1024 entries are reserved. Bit 63 of a stored word carries ``word_last``, and ``fb_tdata[63]`` is driven 0. The stream outputs come from registers, and ``fb_tvalid`` takes ``rst_next_n`` so that it is low in the first cycle of a core reset.
 
 ``apb_registers``
    ``pclk``, ``apb_rst_n``, ``clk``, ``core_rst_n``, ``test_enable``, the APB ports without their prefix (``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``), and on the core side ``arm`` (pulse), ``map_user[7:0]``, ``map_nc[7:0]``, ``armed``, ``store_free``, ``engine_busy``, ``sounding_done`` (pulse), ``abort`` (pulse), ``abort_code[1:0]``, ``dropped_count[15:0]``.
-   The registers of the interface document, the start handshake, the core reset flag and every crossing between ``pclk`` and ``clk``. The core-side outputs ``map_user`` and ``map_nc`` are registers captured at ``arm``.
+   The registers of the interface document, the start handshake, the core reset flag and every crossing between ``pclk`` and ``clk``. The core-side outputs ``map_user`` and ``map_nc`` are registers captured at ``arm``. DONE and ERROR each cross as a four-phase request that the core holds until the APB side acknowledges it, and DROPPED crosses in a mailbox. These core-side flops are reset by the APB reset, brought into ``clk`` through a ``sync_cell``, and not by the core reset, so a core reset never cancels an update that is still crossing.
 
 Givens engine
 -------------

@@ -189,7 +189,7 @@ Six slots are the fewest that meet the sounding-time target, because four and fi
 User order
 ----------
 
-The sounding's map gives each pair a user index (0 to 3) and a stream count Nc. Nc = 2 uses both streams of the pair, Nc = 1 only its first (column 0), and Nc = 0 or 3 leaves the pair inactive. The sequencer walks the active pairs in order of user index, and pairs of equal user index in pair order, and for each pair the tones 0 to 249. Words leave in the same order, so each user's 250 words are contiguous, and ``fb_tlast`` marks each pair's last word.
+The sounding's map gives each pair a user index (0 to 3) and a stream count Nc. Nc = 2 uses both streams of the pair, Nc = 1 only its first (column 0), and Nc = 0 or 3 leaves the pair inactive. The sequencer walks the active pairs in order of user index, and pairs of equal user index in pair order, and for each pair the tones 0 to 249. Words leave in the same order, so each pair's 250 words are contiguous, and ``fb_tlast`` marks each pair's last word.
 
 At one Nc = 2 user-tone every 32 cycles, a sounding of four such users fed back to back takes 8 x 1000 input cycles, 1000 x 32 engine cycles and about 220 cycles of pipeline, about 40,200 cycles in all.
 
@@ -205,7 +205,7 @@ The ingest marks the first beat after a core reset, and the beat after every acc
 Resets
 ------
 
-``rst_n`` and ``presetn`` are asynchronous to their clocks. Each passes through a two-flop ``reset_sync`` in its own domain, and the synchronized reset acts synchronously. The clocks must run during reset.
+``rst_n`` and ``presetn`` are asynchronous to their clocks. Each passes through a two-flop ``reset_sync`` in its own domain, and the synchronized reset acts synchronously. The core units take their reset from one more register after the synchronizer, and ``snd_tready`` comes from a copy of that register. The stream output valids take the synchronizer's output one cycle ahead, so ``snd_tready``, ``fb_tvalid`` and ``ft_out_valid`` are low in every cycle of a core reset, the first included. The clocks must run during reset, and both resets must be asserted at power-up.
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +220,7 @@ Resets
      - a running sounding completes, no start is taken that was not written before the reset
      - registers to their reset values, ``apb_pready`` low during reset
 
-After its reset the core holds a reset flag until the APB side has acknowledged it through a synchronized handshake, so a core reset of any width is seen by software. The core acts on a start request only after it has seen the request low since its reset ended and its reset flag has been cleared, so a reset of either domain cannot start a sounding.
+After its reset the core holds a reset flag until the APB side has acknowledged it through a synchronized handshake, so a core reset of any width is seen by software, once. An acknowledge that arrives during the reset clears the flag when the reset ends, and one still high from an earlier reset holds the flag hidden until it falls. DONE and ERROR cross as four-phase requests, and DROPPED as a mailbox that copies the count reached before a core reset. The core-side flops of these crossings are reset by the APB reset (synchronized into ``clk``), not by the core reset, so that an update from before a core reset still arrives. The core acts on a start request only after it has seen the request low since its reset ended and its reset flag has been cleared, so a reset of either domain cannot start a sounding.
 
 ``rst_n`` is also the ARESETn of both streams. The FFT's output and the report builder's input reset with the block, and a report cut by a reset is dropped at both ends.
 

@@ -33,7 +33,6 @@ module apb_registers (
 
   // apb side
   logic [9:0]  word_address;
-  logic        setup_phase;
   logic        write_transfer;
   logic        ctrl_selected;
   logic        map_selected;
@@ -64,12 +63,10 @@ module apb_registers (
   logic        store_free_sync;
   logic        engine_busy_sync;
 
-  logic        done_toggle_sync;
-  logic        done_toggle_delayed;
-  logic        done_toggle_previous;
-  logic        abort_toggle_sync;
-  logic        abort_toggle_delayed;
-  logic        abort_toggle_previous;
+  logic        done_request_sync;
+  logic        done_ack;
+  logic        abort_request_sync;
+  logic        abort_ack;
   logic        done_set;
   logic        error_set;
 
@@ -104,14 +101,27 @@ module apb_registers (
   logic        reset_flag_shown;
   logic        core_ready;
 
+  logic        apb_rst_clk_n;
+  logic        core_rst_previous_n;
+
   logic        armed_level;
   logic        store_free_level;
   logic        engine_busy_level;
-  logic        done_toggle;
-  logic        abort_toggle;
+
+  logic        done_ack_sync;
+  logic        done_pending;
+  logic        done_raise;
+  logic        done_request;
+  logic        abort_ack_sync;
+  logic        abort_pending;
+  logic        abort_raise;
+  logic        abort_request;
+  logic [1:0]  abort_code_last;
   logic [1:0]  abort_code_held;
 
   logic        dropped_ack_sync;
+  logic        dropped_latest_clk;
+  logic [15:0] dropped_latest;
   logic        dropped_toggle;
   logic        dropped_snapshot;
   logic        dropped_held_clk;
@@ -119,7 +129,6 @@ module apb_registers (
 
   // apb decode
   assign pready = apb_rst_n;
-  assign setup_phase = psel & ~penable;
   assign write_transfer = psel & penable & pwrite & apb_rst_n;
 
   assign word_address = paddr[11:2];
@@ -237,14 +246,14 @@ module apb_registers (
 
   sync_cell u_done_sync (
     .clk (pclk),
-    .d   (done_toggle),
-    .q   (done_toggle_sync)
+    .d   (done_request),
+    .q   (done_request_sync)
   );
 
   sync_cell u_abort_sync (
     .clk (pclk),
-    .d   (abort_toggle),
-    .q   (abort_toggle_sync)
+    .d   (abort_request),
+    .q   (abort_request_sync)
   );
 
   sync_cell u_dropped_sync (
@@ -254,19 +263,16 @@ module apb_registers (
   );
 
   // done and abort events
-  // A core reset clears both toggles, which must not count as events. They are compared one
-  // stage late so that core_ready_sync, which falls at the same clk edge, has arrived even when
-  // its synchronizer resolves a cycle later. The flops have no reset, so the end of an apb
-  // reset brings no event either.
+  // An event is a request held by the core until this acknowledge returns, so events closer
+  // than one handshake merge and none is lost. The acknowledges follow their requests during
+  // an apb reset too, so a request still up when the reset ends is not taken as a new event.
   always_ff @(posedge pclk) begin
-    done_toggle_delayed <= done_toggle_sync;
-    done_toggle_previous <= done_toggle_delayed;
-    abort_toggle_delayed <= abort_toggle_sync;
-    abort_toggle_previous <= abort_toggle_delayed;
+    done_ack <= done_request_sync;
+    abort_ack <= abort_request_sync;
   end
 
-  assign done_set = (done_toggle_delayed ^ done_toggle_previous) & core_ready_sync;
-  assign error_set = (abort_toggle_delayed ^ abort_toggle_previous) & core_ready_sync;
+  assign done_set = done_request_sync & ~done_ack;
+  assign error_set = abort_request_sync & ~abort_ack;
 
   // status
   assign sticky_clear = status_write ? pwdata[11:8] : 4'b0000;
@@ -293,15 +299,11 @@ module apb_registers (
     end
   end
 
-  // dropped count mailbox
+  // dropped count mailbox, acknowledged during an apb reset too
   assign dropped_capture = dropped_toggle_sync ^ dropped_ack;
 
   always_ff @(posedge pclk) begin
-    if (!apb_rst_n) begin
-      dropped_ack <= 1'b0;
-    end else begin
-      dropped_ack <= dropped_toggle_sync;
-    end
+    dropped_ack <= dropped_toggle_sync;
   end
 
   clock_gate u_dropped_gate (
@@ -319,7 +321,7 @@ module apb_registers (
     end
   end
 
-  // read data and response, registered in the setup phase
+  // read data and response
   always_comb begin
     read_data = '0;
     case (word_address)
@@ -350,14 +352,11 @@ module apb_registers (
     endcase
   end
 
+  // Registered in every cycle of a transfer, and during an apb reset too, so that the response
+  // holds through wait states and a transfer whose setup phase meets the reset.
   always_ff @(posedge pclk) begin
-    if (!apb_rst_n) begin
-      read_register <= '0;
-      pslverr <= 1'b0;
-    end else begin
-      read_register <= (setup_phase & ~pwrite) ? read_data : 16'h0000;
-      pslverr <= setup_phase & ~address_mapped;
-    end
+    read_register <= (psel & ~pwrite) ? read_data : 16'h0000;
+    pslverr <= psel & ~address_mapped;
   end
 
   assign prdata = {16'h0000, read_register};
@@ -381,23 +380,38 @@ module apb_registers (
     .q   (dropped_ack_sync)
   );
 
+  sync_cell u_done_ack_sync (
+    .clk (clk),
+    .d   (done_ack),
+    .q   (done_ack_sync)
+  );
+
+  sync_cell u_abort_ack_sync (
+    .clk (clk),
+    .d   (abort_ack),
+    .q   (abort_ack_sync)
+  );
+
+  sync_cell u_apb_reset_sync (
+    .clk (clk),
+    .d   (apb_rst_n),
+    .q   (apb_rst_clk_n)
+  );
+
   // core reset flag
-  // After a reset that meets an acknowledge still high from an earlier reset, the flag is
-  // shown low until that acknowledge falls. The apb side then sees it rise again, so no reset
-  // is merged into the one before it.
-  assign reset_flag_ack_low_seen_next = reset_flag_ack_low_seen | ~reset_flag_ack_sync;
-  assign reset_flag_next = reset_flag & ~(reset_flag_ack_sync & reset_flag_ack_low_seen);
+  // The flag is shown only once its acknowledge has been seen low, and an acknowledge is used
+  // up when it clears the flag. One still high from an earlier reset therefore holds the flag
+  // low until it falls, so the apb side sees one rise for each reset, while an acknowledge that
+  // arrives during the reset counts for that reset.
+  assign reset_flag_next = ~core_rst_n | (reset_flag & ~(reset_flag_ack_sync & reset_flag_ack_low_seen));
+  assign reset_flag_ack_low_seen_next = core_rst_n & reset_flag & reset_flag_ack_sync & reset_flag_ack_low_seen
+                                        ? 1'b0
+                                        : reset_flag_ack_low_seen | ~reset_flag_ack_sync;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      reset_flag_ack_low_seen <= 1'b0;
-      reset_flag <= 1'b1;
-      reset_flag_shown <= 1'b1;
-    end else begin
-      reset_flag_ack_low_seen <= reset_flag_ack_low_seen_next;
-      reset_flag <= reset_flag_next;
-      reset_flag_shown <= reset_flag_next & reset_flag_ack_low_seen_next;
-    end
+    reset_flag_ack_low_seen <= reset_flag_ack_low_seen_next;
+    reset_flag <= reset_flag_next;
+    reset_flag_shown <= reset_flag_next & reset_flag_ack_low_seen_next;
   end
 
   // start acknowledge
@@ -436,36 +450,78 @@ module apb_registers (
     end
   end
 
-  // status levels and event toggles
+  // status levels
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       armed_level <= 1'b0;
       store_free_level <= 1'b0;
       engine_busy_level <= 1'b0;
-      done_toggle <= 1'b0;
-      abort_toggle <= 1'b0;
     end else begin
       armed_level <= armed;
       store_free_level <= store_free;
       engine_busy_level <= engine_busy;
-      done_toggle <= done_toggle ^ sounding_done;
-      abort_toggle <= abort_toggle ^ abort;
+    end
+  end
+
+  // event requests
+  // These flops and the dropped mailbox are reset by the apb reset, not by the core reset, so
+  // that an event or a count from before a core reset still reaches the apb side.
+  assign done_raise = done_pending & ~done_request & ~done_ack_sync;
+  assign abort_raise = abort_pending & ~abort_request & ~abort_ack_sync;
+
+  always_ff @(posedge clk) begin
+    if (!apb_rst_clk_n) begin
+      done_pending <= 1'b0;
+      done_request <= 1'b0;
+      abort_pending <= 1'b0;
+      abort_request <= 1'b0;
+    end else begin
+      done_pending <= sounding_done | (done_pending & ~done_raise);
+      done_request <= done_raise | (done_request & ~done_ack_sync);
+      abort_pending <= abort | (abort_pending & ~abort_raise);
+      abort_request <= abort_raise | (abort_request & ~abort_ack_sync);
     end
   end
 
   always_ff @(posedge clk) begin
     if (abort) begin
-      abort_code_held <= abort_code;
+      abort_code_last <= abort_code;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (abort_raise) begin
+      abort_code_held <= abort_code_last;
     end
   end
 
   // dropped count snapshot
-  // No snapshot is taken while the flag is set, because a core reset can leave the apb side
-  // still capturing the held word until the flag handshake has passed.
-  assign dropped_snapshot = core_rst_n & ~reset_flag & (dropped_toggle == dropped_ack_sync);
+  // The count is copied in every cycle out of reset and in the first cycle of a core reset,
+  // which still holds the count reached before it, so the mailbox keeps that count until the
+  // reset ends.
+  always_ff @(posedge clk) begin
+    core_rst_previous_n <= core_rst_n;
+  end
+
+  clock_gate u_dropped_latest_gate (
+    .clk         (clk),
+    .enable      (core_rst_n | core_rst_previous_n | ~apb_rst_clk_n),
+    .test_enable (test_enable),
+    .gated_clk   (dropped_latest_clk)
+  );
+
+  always_ff @(posedge dropped_latest_clk) begin
+    if (!apb_rst_clk_n) begin
+      dropped_latest <= '0;
+    end else begin
+      dropped_latest <= dropped_count;
+    end
+  end
+
+  assign dropped_snapshot = apb_rst_clk_n & (dropped_toggle == dropped_ack_sync);
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!apb_rst_clk_n) begin
       dropped_toggle <= 1'b0;
     end else begin
       dropped_toggle <= dropped_toggle ^ dropped_snapshot;
@@ -480,7 +536,7 @@ module apb_registers (
   );
 
   always_ff @(posedge dropped_held_clk) begin
-    dropped_held <= dropped_count;
+    dropped_held <= dropped_latest;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module feedback_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_next_n,
   input  logic        test_enable,
   input  logic        word_valid,
   input  logic [63:0] word_data,
@@ -162,9 +163,7 @@ module feedback_buffer (
         queue_head <= (queue_head == 2'd2) ? 2'd0 : queue_head + 2'd1;
         fb_tlast <= entry_word[queue_head][63];
       end
-      if (out_load) begin
-        fb_tvalid <= head_valid;
-      end
+      fb_tvalid <= rst_next_n & (out_load ? head_valid : fb_tvalid);
       transfer_pulse <= fb_tvalid & fb_tready;
     end
   end

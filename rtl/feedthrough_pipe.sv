@@ -1,6 +1,7 @@
 module feedthrough_pipe (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_next_n,
   input  logic         test_enable,
   input  logic         accept,
   input  logic [511:0] in_data,
@@ -26,10 +27,11 @@ module feedthrough_pipe (
     end
   end
 
-  // stage 2, closed during reset so that a beat cut by the reset never reaches out_data
+  // stage 2, closed during reset and in the cycle before it, so that a beat cut by the reset
+  // never reaches out_data
   clock_gate u_stage2_gate (
     .clk         (clk),
-    .enable      (stage1_valid & rst_n),
+    .enable      (stage1_valid & rst_n & rst_next_n),
     .test_enable (test_enable),
     .gated_clk   (stage2_clk)
   );
@@ -42,7 +44,7 @@ module feedthrough_pipe (
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= stage1_valid;
+      out_valid <= stage1_valid & rst_next_n;
     end
   end
 

@@ -24,7 +24,6 @@ module sounding_ingest (
   logic         first_beat;
   logic [9:0]   beat_index;
   logic [2:0]   symbol;
-  logic         dropped_pulse;
 
   // store state, one flop per state; store_free and store_full are two of them
   logic         state_armed;
@@ -142,16 +141,12 @@ module sounding_ingest (
     end
   end
 
-  // dropped beats, counted one cycle later
+  // dropped beats, counted in the cycle they are taken so that a reset never loses the last one
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dropped_pulse <= 1'b0;
       dropped_count <= '0;
-    end else begin
-      dropped_pulse <= accept & !beat_good;
-      if (dropped_pulse && (dropped_count != 16'hffff)) begin
-        dropped_count <= dropped_count + 16'd1;
-      end
+    end else if (accept && !beat_good && (dropped_count != 16'hffff)) begin
+      dropped_count <= dropped_count + 16'd1;
     end
   end
 

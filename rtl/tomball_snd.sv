@@ -36,6 +36,7 @@ module tomball_snd #(
   output logic [15:0]  scan_out
 );
 
+  logic core_reset_early_n;
   logic core_rst_n;
   logic apb_rst_n;
   logic core_ready;
@@ -44,7 +45,7 @@ module tomball_snd #(
   reset_sync u_core_reset_sync (
     .clk         (clk),
     .reset_in_n  (rst_n),
-    .reset_out_n (core_rst_n)
+    .reset_out_n (core_reset_early_n)
   );
 
   reset_sync u_apb_reset_sync (
@@ -53,9 +54,16 @@ module tomball_snd #(
     .reset_out_n (apb_rst_n)
   );
 
+  // The units take the core reset one register after the synchronizer, so that the output
+  // valids can see it a cycle ahead and are low in its first cycle. snd_tready has a register
+  // of its own that equals the units' reset, to keep the port off the reset tree.
+  always_ff @(posedge clk) begin
+    core_rst_n <= core_reset_early_n;
+  end
+
   // one register gives snd_tready and the accept window of every core port
   always_ff @(posedge clk) begin
-    core_ready <= core_rst_n;
+    core_ready <= core_reset_early_n;
   end
 
   assign snd_tready = core_ready;
@@ -67,6 +75,7 @@ module tomball_snd #(
   feedthrough_pipe u_feedthrough (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .rst_next_n  (core_reset_early_n),
     .test_enable (scan_en),
     .accept      (core_ready),
     .in_data     (ft_in_data),
@@ -171,6 +180,7 @@ module tomball_snd #(
   feedback_buffer u_feedback (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .rst_next_n       (core_reset_early_n),
     .test_enable      (scan_en),
     .word_valid       (word_valid),
     .word_data        (word_data),

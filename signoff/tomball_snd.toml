@@ -44,8 +44,8 @@ reason = "both resets are asynchronous pins, each synchronized in its own domain
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.abort_toggle", "u_registers.armed_level", "u_registers.core_ready", "u_registers.done_toggle", "u_registers.dropped_ack", "u_registers.dropped_toggle", "u_registers.engine_busy_level", "u_registers.reset_flag_ack", "u_registers.reset_flag_shown", "u_registers.start_ack", "u_registers.start_request", "u_registers.store_free_level"]
-reason = "one-bit levels, toggles and handshake bits, each from a register into a two-flop sync_cell of the other clock"
+from = ["u_apb_reset_sync.reset_out_n", "u_registers.abort_ack", "u_registers.abort_request", "u_registers.armed_level", "u_registers.core_ready", "u_registers.done_ack", "u_registers.done_request", "u_registers.dropped_ack", "u_registers.dropped_toggle", "u_registers.engine_busy_level", "u_registers.reset_flag_ack", "u_registers.reset_flag_shown", "u_registers.start_ack", "u_registers.start_request", "u_registers.store_free_level"]
+reason = "one-bit levels, toggles and handshake bits, each from a register into a two-flop sync_cell of the other clock; the apb reset reaches the core-side event and mailbox flops through one of them"
 
 [[crossing]]
 scheme = "qualified"
@@ -57,7 +57,7 @@ reason = "the map is held unchanged from START until the handshake ends, and the
 scheme = "qualified"
 from = ["u_registers.abort_code_held"]
 to = ["u_registers.error_code"]
-reason = "the abort code is held in the core domain and captured on the APB side after the synchronized abort toggle"
+reason = "the abort code is held in the core domain while its event request is up, and captured on the APB side when the synchronized request rises"
 
 [[crossing]]
 scheme = "qualified"

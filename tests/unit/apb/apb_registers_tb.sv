@@ -331,11 +331,15 @@ module apb_registers_tb;
     end
   end
 
+  // a start written during a core reset may still be taken after it
+  logic        core_rst_before = 1'b0;
+
   always @(posedge clk) begin
     store_free_before = store_free;
-    if (!core_rst_n) begin
+    if (!core_rst_n && core_rst_before) begin
       starts_open = 0;
     end
+    core_rst_before = core_rst_n;
     #0.1;
     if (monitors_on) begin
       if ((^{arm, map_user, map_nc}) === 1'bx) begin
@@ -778,8 +782,9 @@ module apb_registers_tb;
     end
     $display("%t: %0d of 40 second resets met the open flag handshake with a start pending", $time, hits);
 
-    // a long reset shows while it lasts, and a start written during it is withdrawn
+    // a long reset shows while it lasts, and a start written during it is taken once the core is ready
     arms_before = arm_count;
+    store_hold = 1'b0;
     fork
       core_reset(300);
       begin
@@ -789,21 +794,20 @@ module apb_registers_tb;
         expect_read(StatusAddress, Pending | Withdrawn, Pending, "start written during a long core reset");
       end
     join
-    #300;
-    expect_read(StatusAddress, Pending | CoreReset | Withdrawn | CoreReady, CoreReset | Withdrawn | CoreReady,
-                "start withdrawn after a long core reset");
-    checks++;
-    if (arm_count != arms_before) begin
-      fail("a start written during a core reset was armed");
-    end
+    expect_arm(arms_before, 600, "start written during a long core reset");
+    #200;
+    expect_read(StatusAddress, Pending | CoreReset | Withdrawn | CoreReady, CoreReset | CoreReady,
+                "start taken after a long core reset");
+    finish_sounding();
     apb_write(StatusAddress, Sticky);
+    arms_before = arm_count;
     apb_write(CtrlAddress, 32'h1);
     expect_arm(arms_before, 300, "start after a long core reset");
     finish_sounding();
     apb_write(StatusAddress, Sticky);
   endtask
 
-  // core reset during a sounding, with both event toggles left at 1
+  // core reset during a sounding
   task automatic test_core_reset_sounding();
     int arms_before;
     $display("%t: core reset during a sounding", $time);
@@ -825,17 +829,7 @@ module apb_registers_tb;
       expect_arm(arms_before + 1, 200, "aborted sounding before the reset");
       finish_sounding();
       abort_next = 1'b0;
-      if (dut.done_toggle === 1'b0) begin
-        pulse_done();
-      end
-      if (dut.abort_toggle === 1'b0) begin
-        pulse_abort(2'd2);
-      end
-      #50;
-      checks++;
-      if ((dut.done_toggle !== 1'b1) || (dut.abort_toggle !== 1'b1)) begin
-        fail("event toggles are not set ahead of the reset");
-      end
+      expect_within_eight(StatusAddress, Done | Error, Done | Error, "events ahead of the reset");
       apb_write(StatusAddress, Sticky);
       sounding_hold = 1'b1;
       apb_write(CtrlAddress, 32'h1);
@@ -850,20 +844,12 @@ module apb_registers_tb;
       expect_read(StatusAddress, 32'hffff_ffff, StoreFree | CoreReady | CoreReset | 32'h2000,
                   "no DONE or ERROR after the reset, code kept");
       apb_write(StatusAddress, Sticky);
-      dut_toggles_clear_check();
       arms_before = arm_count;
       apb_write(CtrlAddress, 32'h1);
       expect_arm(arms_before, 300, "start after a reset during a sounding");
       finish_sounding();
       expect_read(StatusAddress, Done, Done, "later sounding sets DONE");
       apb_write(StatusAddress, Sticky);
-    end
-  endtask
-
-  task automatic dut_toggles_clear_check();
-    checks++;
-    if ((dut.done_toggle !== 1'b0) || (dut.abort_toggle !== 1'b0)) begin
-      fail("event toggles not cleared by the core reset");
     end
   endtask
 

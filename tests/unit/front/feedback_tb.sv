@@ -15,6 +15,7 @@ module feedback_tb;
   feedback_buffer u_dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .rst_next_n       (rst_n),
     .test_enable      (1'b0),
     .word_valid       (word_valid),
     .word_data        (word_data),

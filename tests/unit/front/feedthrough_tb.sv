@@ -2,6 +2,7 @@ module feedthrough_tb;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
+  logic         rst_next_n = 1'b0;
   logic         accept = 1'b0;
   logic [511:0] in_data = '0;
   logic         in_valid = 1'b0;
@@ -11,6 +12,7 @@ module feedthrough_tb;
   feedthrough_pipe dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .rst_next_n  (rst_next_n),
     .test_enable (1'b0),
     .accept      (accept),
     .in_data     (in_data),
@@ -21,10 +23,15 @@ module feedthrough_tb;
 
   always #5 clk = ~clk;
 
+  // the unit's reset is the synchronizer's output one register later, as in the top
+  always @(posedge clk) begin
+    rst_n <= rst_next_n;
+  end
+
   // inputs of the last two cycles
   logic         valid_history [2];
   logic [511:0] data_history [2];
-  logic         reset_history [2];
+  logic         reset_history [3];
   logic [511:0] last_shown;
   logic         shown = 1'b0;
   int           errors = 0;
@@ -45,7 +52,7 @@ module feedthrough_tb;
     cycle++;
     if (cycle > 2) begin
       logic expected_valid;
-      expected_valid = valid_history[1] & reset_history[1] & reset_history[0];
+      expected_valid = valid_history[1] & reset_history[2] & reset_history[1] & reset_history[0];
       if (out_valid !== expected_valid) begin
         $display("cycle %0d: out_valid %b, expected %b", cycle, out_valid, expected_valid);
         errors++;
@@ -65,8 +72,9 @@ module feedthrough_tb;
     end
     valid_history[1] = valid_history[0];
     data_history[1] = data_history[0];
+    reset_history[2] = reset_history[1];
     reset_history[1] = reset_history[0];
-    rst_n = reset_n;
+    rst_next_n = reset_n;
     accept = ($urandom_range(99) < accept_percent);
     in_valid = ($urandom_range(99) < valid_percent);
     in_data = random_word();
@@ -81,7 +89,7 @@ module feedthrough_tb;
       void'($urandom(seed));
     end
     valid_history = '{1'b0, 1'b0};
-    reset_history = '{1'b0, 1'b0};
+    reset_history = '{1'b0, 1'b0, 1'b0};
 
     // reset, then single beats with long gaps
     repeat (4) step(50, 100, 1'b0);
