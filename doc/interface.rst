@@ -162,7 +162,7 @@ Budgets are the external delay at each port, counted from the mean clock arrival
 Resets and readiness
 --------------------
 
-``rst_n`` passes through a two-flop synchronizer and one more register, so the core enters and leaves reset two or three ``clk`` edges after ``rst_n`` changes. A low pulse on ``rst_n`` that no rising edge of ``clk`` samples may be missed. The core is out of reset in exactly the cycles in which ``snd_tready`` is high, the first cycle of a core reset included. In the other cycles the block accepts no beat on any port, ``fb_tvalid`` and ``ft_out_valid`` are low, and the feedback FIFO is emptied. The first cycle in which ``snd_tready`` is high is the first cycle after the reset ends, and a beat presented then on ``snd_*`` or ``ft_in_*`` is taken.
+``rst_n`` passes through a two-flop synchronizer and one more register, so the core enters and leaves reset three or four ``clk`` edges after ``rst_n`` changes. A low pulse on ``rst_n`` that no rising edge of ``clk`` samples may be missed. The core is out of reset in exactly the cycles in which ``snd_tready`` is high, and ``snd_tready`` is low in every cycle of a core reset, the first included. In the other cycles the block accepts no beat on any port, ``fb_tvalid`` and ``ft_out_valid`` are low, and the feedback FIFO is emptied. The first cycle in which ``snd_tready`` is high is the first cycle after the reset ends, and a beat presented then on ``snd_*`` or ``ft_in_*`` is taken.
 
 ``presetn`` passes through a two-flop synchronizer in the ``pclk`` domain. ``apb_pready`` is low while the APB domain is in reset, and every register returns to its reset value.
 
@@ -298,7 +298,7 @@ The APB port has no wait states: ``apb_pready`` is high whenever the APB domain 
      - 0
      - beats dropped since the last core reset, saturating at 65,535
 
-The core-side fields of STATUS and DROPPED reach the APB domain through synchronizers, within ten ``pclk`` cycles of the event, also when a core reset follows the event. Each DONE or ERROR event is seen however closely events follow each other, and ERROR_CODE then holds the code of the last abort. DROPPED is copied as one word under a synchronized handshake, so it never shows a mixture of two counts. During a core reset DROPPED keeps the count reached before the reset, and within ten ``pclk`` cycles after the reset ends it shows the count since the reset. After an APB reset, DROPPED shows the core's count again within ten ``pclk`` cycles.
+The core-side fields of STATUS and DROPPED reach the APB domain through synchronizers, within ten ``pclk`` cycles of the event, also when a core reset follows the event. Each DONE or ERROR event is seen however closely events follow each other, and ERROR_CODE then holds the code of the last abort. DROPPED is copied as one word under a synchronized handshake, so it never shows a mixture of two counts. During a core reset DROPPED keeps the count reached before the reset, and within ten ``pclk`` cycles after the reset ends it shows the count since the reset. A core reset shorter than about three ``pclk`` cycles may end before the last count ahead of it has been copied, and DROPPED then goes from an earlier count to the count since the reset. After an APB reset, DROPPED shows the core's count again within ten ``pclk`` cycles. A DONE or ERROR event during an APB reset may be lost, and one after it is seen.
 
 Requests that meet
 ------------------

@@ -43,8 +43,8 @@ Core units
 ----------
 
 ``feedthrough_pipe``
-   ``clk``, ``rst_n``, ``rst_next_n``, ``test_enable``, ``accept``, ``in_data[511:0]``, ``in_valid``, ``out_data[511:0]``, ``out_valid``.
-   Two register stages. Stage 1 holds 512 data flops clocked every cycle and a valid flop that takes ``in_valid & accept``. Stage 2 holds 512 data flops behind one ``clock_gate`` enabled by the stage-1 valid, and a valid flop on the free-running clock that takes the stage-1 valid ANDed with ``rst_next_n``. Both valid flops reset to 0. ``accept`` is the top's ``core_ready`` register, which drives ``snd_tready``, so a beat passes only when it is presented in a cycle in which ``snd_tready`` is high. ``rst_next_n`` is the unit's reset one cycle ahead (the synchronizer's output), so ``out_valid`` is low and stage 2 is closed in the first cycle of a core reset.
+   ``clk``, ``rst_next_n``, ``test_enable``, ``accept``, ``in_data[511:0]``, ``in_valid``, ``out_data[511:0]``, ``out_valid``.
+   Two register stages. Stage 1 holds 512 data flops clocked every cycle and a valid flop that takes ``in_valid & accept``. Stage 2 holds 512 data flops behind one ``clock_gate`` enabled by ``stage1_valid & rst_next_n``, and a valid flop on the free-running clock that takes the same term. ``accept`` is the top's ``core_ready`` register, which drives ``snd_tready`` and is low in every cycle of a core reset, so a beat passes only when it is presented in a cycle in which ``snd_tready`` is high. ``rst_next_n`` is the core reset one cycle ahead (the synchronizer's output), so ``out_valid`` is low in every cycle of a core reset. Neither valid flop has a reset of its own, so a beat taken just before a one-cycle reset still passes.
 
 ``sounding_ingest``
    ``clk``, ``rst_n``, ``tdata[95:0]``, ``tvalid``, ``tlast``, ``tuser[2:0]``, ``tready`` (input: the top's ``core_ready``, which is low in every cycle of a core reset), ``arm`` (pulse), ``store_released`` (pulse), ``accumulate_idle``, outputs ``armed``, ``store_full``, ``store_free``, ``kept_valid``, ``kept_tone[7:0]``, ``kept_symbol[2:0]``, ``kept_data[95:0]``, ``abort`` (pulse), ``abort_code[1:0]``, ``dropped_count[15:0]``.
@@ -64,7 +64,7 @@ Core units
 
 ``apb_registers``
    ``pclk``, ``apb_rst_n``, ``clk``, ``core_rst_n``, ``test_enable``, the APB ports without their prefix (``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``), and on the core side ``arm`` (pulse), ``map_user[7:0]``, ``map_nc[7:0]``, ``armed``, ``store_free``, ``engine_busy``, ``sounding_done`` (pulse), ``abort`` (pulse), ``abort_code[1:0]``, ``dropped_count[15:0]``.
-   The registers of the interface document, the start handshake, the core reset flag and every crossing between ``pclk`` and ``clk``. The core-side outputs ``map_user`` and ``map_nc`` are registers captured at ``arm``. DONE and ERROR each cross as a four-phase request that the core holds until the APB side acknowledges it, and DROPPED crosses in a mailbox. These core-side flops are reset by the APB reset, brought into ``clk`` through a ``sync_cell``, and not by the core reset, so a core reset never cancels an update that is still crossing.
+   The registers of the interface document, the start handshake, the core reset flag and every crossing between ``pclk`` and ``clk``. The core-side outputs ``map_user`` and ``map_nc`` are registers captured at ``arm``. DONE and ERROR each cross as a four-phase request that the core holds until the APB side acknowledges it, and DROPPED crosses in a mailbox. These core-side flops are reset only while both resets are asserted (the APB reset is brought into ``clk`` through a ``sync_cell``), so a core reset never cancels an update that is still crossing, and an update just after an APB reset is not lost.
 
 Givens engine
 -------------

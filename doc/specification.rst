@@ -219,8 +219,11 @@ Resets
    * - ``presetn`` alone
      - a running sounding completes, no start is taken that was not written before the reset
      - registers to their reset values, ``apb_pready`` low during reset
+   * - both at once, as at power-up
+     - as for ``rst_n`` alone
+     - as for ``presetn`` alone, and DROPPED is 0 after both
 
-After its reset the core holds a reset flag until the APB side has acknowledged it through a synchronized handshake, so a core reset of any width is seen by software, once. An acknowledge that arrives during the reset clears the flag when the reset ends, and one still high from an earlier reset holds the flag hidden until it falls. DONE and ERROR cross as four-phase requests, and DROPPED as a mailbox that copies the count reached before a core reset. The core-side flops of these crossings are reset by the APB reset (synchronized into ``clk``), not by the core reset, so that an update from before a core reset still arrives. The core acts on a start request only after it has seen the request low since its reset ended and its reset flag has been cleared, so a reset of either domain cannot start a sounding.
+After its reset the core holds a reset flag until the APB side has acknowledged it through a synchronized handshake, so a core reset of any width is seen by software, once. An acknowledge that arrives during the reset clears the flag when the reset ends, and one still high from an earlier reset holds the flag hidden until it falls. DONE and ERROR cross as four-phase requests, and DROPPED as a mailbox that copies the count reached before a core reset. The core-side flops of these crossings are reset only while both resets are asserted, the APB reset being synchronized into ``clk`` for this, so that an update from before a core reset, or from just after an APB reset, still arrives. The core acts on a start request only after it has seen the request low since its reset ended and its reset flag has been cleared, so a reset of either domain cannot start a sounding.
 
 ``rst_n`` is also the ARESETn of both streams. The FFT's output and the report builder's input reset with the block, and a report cut by a reset is dropped at both ends.
 

@@ -102,6 +102,7 @@ module apb_registers (
   logic        core_ready;
 
   logic        apb_rst_clk_n;
+  logic        both_in_reset;
   logic        core_rst_previous_n;
 
   logic        armed_level;
@@ -464,13 +465,15 @@ module apb_registers (
   end
 
   // event requests
-  // These flops and the dropped mailbox are reset by the apb reset, not by the core reset, so
-  // that an event or a count from before a core reset still reaches the apb side.
+  // These flops and the dropped mailbox are reset only while both domains are in reset, as at
+  // power-up. An event or a count from before a core reset therefore still reaches the apb side,
+  // and so does one from just after an apb reset, which the core sees a few cycles late.
+  assign both_in_reset = ~core_rst_n & ~apb_rst_clk_n;
   assign done_raise = done_pending & ~done_request & ~done_ack_sync;
   assign abort_raise = abort_pending & ~abort_request & ~abort_ack_sync;
 
   always_ff @(posedge clk) begin
-    if (!apb_rst_clk_n) begin
+    if (both_in_reset) begin
       done_pending <= 1'b0;
       done_request <= 1'b0;
       abort_pending <= 1'b0;
@@ -497,31 +500,31 @@ module apb_registers (
 
   // dropped count snapshot
   // The count is copied in every cycle out of reset and in the first cycle of a core reset,
-  // which still holds the count reached before it, so the mailbox keeps that count until the
+  // which still shows the count reached before it, so the mailbox keeps that count until the
   // reset ends.
   always_ff @(posedge clk) begin
     core_rst_previous_n <= core_rst_n;
   end
 
+  assign dropped_snapshot = dropped_toggle == dropped_ack_sync;
+
   clock_gate u_dropped_latest_gate (
     .clk         (clk),
-    .enable      (core_rst_n | core_rst_previous_n | ~apb_rst_clk_n),
+    .enable      (core_rst_n | core_rst_previous_n | both_in_reset),
     .test_enable (test_enable),
     .gated_clk   (dropped_latest_clk)
   );
 
   always_ff @(posedge dropped_latest_clk) begin
-    if (!apb_rst_clk_n) begin
+    if (both_in_reset) begin
       dropped_latest <= '0;
     end else begin
       dropped_latest <= dropped_count;
     end
   end
 
-  assign dropped_snapshot = apb_rst_clk_n & (dropped_toggle == dropped_ack_sync);
-
   always_ff @(posedge clk) begin
-    if (!apb_rst_clk_n) begin
+    if (both_in_reset) begin
       dropped_toggle <= 1'b0;
     end else begin
       dropped_toggle <= dropped_toggle ^ dropped_snapshot;

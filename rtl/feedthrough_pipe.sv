@@ -1,6 +1,5 @@
 module feedthrough_pipe (
   input  logic         clk,
-  input  logic         rst_n,
   input  logic         rst_next_n,
   input  logic         test_enable,
   input  logic         accept,
@@ -14,24 +13,23 @@ module feedthrough_pipe (
   logic         stage1_valid;
   logic         stage2_clk;
 
+  // The valid flops need no reset: accept is low in every cycle of a core reset, and stage 2
+  // closes when the next cycle is a reset cycle, so a beat taken just before a one-cycle reset
+  // still passes.
+
   // stage 1
   always_ff @(posedge clk) begin
     stage1_data <= in_data;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage1_valid <= 1'b0;
-    end else begin
-      stage1_valid <= in_valid & accept;
-    end
+    stage1_valid <= in_valid & accept;
   end
 
-  // stage 2, closed during reset and in the cycle before it, so that a beat cut by the reset
-  // never reaches out_data
+  // stage 2, closed ahead of a reset cycle so that out_data keeps the last beat shown
   clock_gate u_stage2_gate (
     .clk         (clk),
-    .enable      (stage1_valid & rst_n & rst_next_n),
+    .enable      (stage1_valid & rst_next_n),
     .test_enable (test_enable),
     .gated_clk   (stage2_clk)
   );
@@ -41,11 +39,7 @@ module feedthrough_pipe (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= stage1_valid & rst_next_n;
-    end
+    out_valid <= stage1_valid & rst_next_n;
   end
 
 endmodule

@@ -74,7 +74,6 @@ module tomball_snd #(
   // feedthrough
   feedthrough_pipe u_feedthrough (
     .clk         (clk),
-    .rst_n       (core_rst_n),
     .rst_next_n  (core_reset_early_n),
     .test_enable (scan_en),
     .accept      (core_ready),

@@ -11,7 +11,6 @@ module feedthrough_tb;
 
   feedthrough_pipe dut (
     .clk         (clk),
-    .rst_n       (rst_n),
     .rst_next_n  (rst_next_n),
     .test_enable (1'b0),
     .accept      (accept),
@@ -23,7 +22,8 @@ module feedthrough_tb;
 
   always #5 clk = ~clk;
 
-  // the unit's reset is the synchronizer's output one register later, as in the top
+  // rst_n is the core reset, the synchronizer's output one register later, and the top's
+  // accept window is a copy of it
   always @(posedge clk) begin
     rst_n <= rst_next_n;
   end
@@ -31,7 +31,7 @@ module feedthrough_tb;
   // inputs of the last two cycles
   logic         valid_history [2];
   logic [511:0] data_history [2];
-  logic         reset_history [3];
+  logic         reset_history [2];
   logic [511:0] last_shown;
   logic         shown = 1'b0;
   int           errors = 0;
@@ -52,7 +52,7 @@ module feedthrough_tb;
     cycle++;
     if (cycle > 2) begin
       logic expected_valid;
-      expected_valid = valid_history[1] & reset_history[2] & reset_history[1] & reset_history[0];
+      expected_valid = valid_history[1] & reset_history[0];
       if (out_valid !== expected_valid) begin
         $display("cycle %0d: out_valid %b, expected %b", cycle, out_valid, expected_valid);
         errors++;
@@ -72,10 +72,9 @@ module feedthrough_tb;
     end
     valid_history[1] = valid_history[0];
     data_history[1] = data_history[0];
-    reset_history[2] = reset_history[1];
     reset_history[1] = reset_history[0];
     rst_next_n = reset_n;
-    accept = ($urandom_range(99) < accept_percent);
+    accept = ($urandom_range(99) < accept_percent) & reset_history[1];
     in_valid = ($urandom_range(99) < valid_percent);
     in_data = random_word();
     valid_history[0] = in_valid & accept;
@@ -89,7 +88,7 @@ module feedthrough_tb;
       void'($urandom(seed));
     end
     valid_history = '{1'b0, 1'b0};
-    reset_history = '{1'b0, 1'b0, 1'b0};
+    reset_history = '{1'b0, 1'b0};
 
     // reset, then single beats with long gaps
     repeat (4) step(50, 100, 1'b0);
