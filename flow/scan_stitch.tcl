@@ -46,18 +46,16 @@ proc order_by_location {flops bands} {
   return $chains
 }
 
-# a synchronizer's first stage may not drive a scan output, so it trades places with its neighbour
+# a synchronizer's first stage may not drive a scan output, so the last flop that is none moves to the end
 proc safe_end {chain} {
   global sync_first_stage
-  set last [expr {[llength $chain] - 1}]
-  while {$last > 0 && [string match $sync_first_stage [[lindex $chain $last] getName]]} {
-    set chain [lreplace $chain [expr {$last - 1}] $last [lindex $chain $last] [lindex $chain [expr {$last - 1}]]]
-    incr last -1
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    set flop [lindex $chain $index]
+    if {![string match $sync_first_stage [$flop getName]]} {
+      return [concat [lreplace $chain $index $index] [list $flop]]
+    }
   }
-  if {[string match $sync_first_stage [[lindex $chain end] getName]]} {
-    error "chain ends on [[lindex $chain end] getName], a synchronizer's first stage"
-  }
-  return $chain
+  error "chain of [llength $chain] flops holds only synchronizer first stages"
 }
 
 proc output_net {iterm name} {
