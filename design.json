@@ -43,7 +43,8 @@
       "+test=mixed",
       "+test=faded",
       "+test=apb",
-      "+test=dropped"
+      "+test=dropped",
+      "+test=crossings"
     ]
   },
   "spec": "doc/specification.rst",

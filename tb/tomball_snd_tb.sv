@@ -34,7 +34,7 @@ module tomball_snd_tb;
   localparam logic [31:0] IDLE_STATUS = CORE_READY | STORE_FREE;
 
   typedef enum int {CLEAN, EARLY_LAST, MISSING_LAST, WRONG_USER, USER_AND_EARLY_LAST, USER_AND_MISSING_LAST} fault_t;
-  typedef enum int {FT_IDLE, FT_RANDOM, FT_FOLLOW} ft_mode_t;
+  typedef enum int {FT_IDLE, FT_RANDOM, FT_FOLLOW, FT_EVERY} ft_mode_t;
   typedef enum int {FB_HIGH, FB_LOW, FB_RANDOM} fb_mode_t;
 
   logic clk = 1'b0;
@@ -121,6 +121,7 @@ module tomball_snd_tb;
   bit stream_stopped = 1'b0;
   longint beats_taken = 0;
   longint beats_since_reset = 0;
+  longint beats_before_reset = 0;
   longint first_cycle_beats = 0;
   longint first_cycle_ft_beats = 0;
   longint ft_beats_shown = 0;
@@ -151,6 +152,16 @@ module tomball_snd_tb;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors, first: %s", errors, first_error);
     $finish;
+  endfunction
+
+  // a sweep fails once, naming how many of its trials missed and the first of them
+  function automatic void miss(inout int count, inout string first, input string detail);
+    if (count == 0) first = detail;
+    count++;
+  endfunction
+
+  function automatic void report_misses(input int count, input int trials, input string first, input string what);
+    if (count != 0) fail($sformatf("%s in %0d of %0d trials, first: %s", what, count, trials, first));
   endfunction
 
   function automatic logic [511:0] random_wide();
@@ -190,6 +201,7 @@ module tomball_snd_tb;
         beats_taken++;
         last_beat_cycle = cycle;
       end
+      if (!snd_tready && ready_before) beats_before_reset = beats_since_reset;
       if (!snd_tready) beats_since_reset = 0;
       else if (snd_tvalid) beats_since_reset++;
     end
@@ -224,13 +236,13 @@ module tomball_snd_tb;
   logic [511:0] ft_shown = '0;
   bit ft_any_shown = 1'b0;
   logic [511:0] ft_lost [$];
-  logic ft_ready_1 = 1'b0;
 
   always @(posedge clk) begin
     if (checking) begin
       if (!snd_tready) begin
         if (ft_out_valid) fail("ft_out_valid high while the core is in reset");
-      end else if (ft_valid_2 && ft_ready_1) begin
+      end else if (ft_valid_2) begin
+        // owed even when a one-cycle core reset falls between the two cycles
         if (!ft_out_valid) fail("ft_out_valid low two cycles after a beat");
       end else if (!ft_valid_2 && ft_out_valid) begin
         fail("ft_out_valid high without a beat two cycles before");
@@ -257,7 +269,6 @@ module tomball_snd_tb;
     ft_data_1 <= ft_in_data;
     ft_valid_2 <= ft_valid_1;
     ft_data_2 <= ft_data_1;
-    ft_ready_1 <= snd_tready;
   end
 
   // feedback stream check
@@ -323,6 +334,9 @@ module tomball_snd_tb;
       ft_in_data = random_wide();
     end else if (ft_mode == FT_IDLE) begin
       ft_in_valid = 1'b0;
+      ft_in_data = random_wide();
+    end else if (ft_mode == FT_EVERY) begin
+      ft_in_valid = 1'b1;
       ft_in_data = random_wide();
     end
     ft_ready_before = snd_tready;
@@ -443,6 +457,41 @@ module tomball_snd_tb;
     if (!ready) fail("apb_pready did not rise after the APB reset");
     if (apb_pslverr) fail("apb_pslverr on the first access after the APB reset");
     read_data = apb_prdata;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // an access whose setup phase is the first pclk cycle after presetn rises; the master holds it through the wait states
+  task automatic apb_access_after_reset(input int cycles, input real rise_fraction, input bit write,
+                                        input logic [11:0] address, input logic [31:0] data,
+                                        output logic [31:0] read_data, output logic error, output int waits);
+    bit ready;
+    @(posedge pclk);
+    #(PCLK_PERIOD_NS * 0.27) presetn = 1'b0;
+    repeat (cycles) @(posedge pclk);
+    #(PCLK_PERIOD_NS * rise_fraction) presetn = 1'b1;
+    #(PCLK_PERIOD_NS * 0.05);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? data : $urandom;
+    @(posedge pclk);
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    ready = 1'b0;
+    waits = 0;
+    forever begin
+      #(PCLK_PERIOD_NS * 0.3);
+      ready = apb_pready;
+      if (ready || waits == 4) break;
+      waits++;
+      @(negedge pclk);
+    end
+    if (!ready) fail($sformatf("apb_pready did not rise in the access at %h after the APB reset", address));
+    read_data = apb_prdata;
+    error = apb_pslverr;
     @(negedge pclk);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -628,7 +677,7 @@ module tomball_snd_tb;
     logic [31:0] data;
     longint base;
     longint first_beats;
-    watchdog_cycles = 110000;
+    watchdog_cycles = 130000;
     power_up();
     ft_mode = FT_RANDOM;
 
@@ -713,12 +762,97 @@ module tomball_snd_tb;
     wait_drained(40000, "sounding across the APB reset");
     settle();
     expect_status(STATUS_ALL, IDLE_STATUS | DONE, "STATUS after the sounding across the APB reset");
+    apb_write(ADDR_STATUS, DONE);
+    test_core_reset_once();
+  endtask
+
+  // CORE_RESET once per core reset, cleared just after the reset ends or inside it, with or without a start
+  task automatic test_core_reset_once();
+    logic [31:0] data;
+    int not_shown = 0, set_again = 0, withdrawn = 0, not_armed = 0;
+    string not_shown_first, set_again_first, withdrawn_first, not_armed_first;
+    for (int trial = 0; trial < 12; trial++) begin
+      bit clear_in_reset;
+      int start_mode;
+      int length;
+      int delay;
+      string label;
+      clear_in_reset = trial % 2 == 1;
+
+      // 0 no start, 1 start then clear, 2 clear then start
+      start_mode = (trial / 2) % 3;
+      delay = (trial / 3) % 3;
+
+      // a clear inside the reset needs the flag's round trip and the read before it, hence the longer resets
+      length = clear_in_reset ? 84 + trial * 8 / 11 : 45 + trial * 7 / 2;
+      label = $sformatf("%0d-cycle reset", length);
+      if (clear_in_reset) label = {label, ", cleared inside it"};
+      else label = {label, ", cleared after it"};
+      if (start_mode == 1 && !clear_in_reset) label = {label, ", start before the clear"};
+      else if (start_mode != 0) label = {label, ", start after the reset"};
+
+      // cleared twice, so that a flag set again after the last trial cannot carry into this one
+      apb_write(ADDR_STATUS, DONE | ERROR | CORE_RESET | WITHDRAWN);
+      settle();
+      apb_write(ADDR_STATUS, DONE | ERROR | CORE_RESET | WITHDRAWN);
+      expect_status(STATUS_ALL & ~ERROR_CODE, IDLE_STATUS, $sformatf("STATUS before a %s", label));
+
+      fork
+        core_reset(length);
+        begin
+          @(negedge rst_n);
+          if (clear_in_reset) begin
+            repeat (3) @(posedge pclk);
+            apb_read(ADDR_STATUS, data);
+            if (data & CORE_RESET) apb_write(ADDR_STATUS, CORE_RESET);
+            else miss(not_shown, not_shown_first, $sformatf("%s, STATUS %h", label, data));
+          end else begin
+            // the read samples in the last pclk cycle before rst_n rises
+            #(length * period_ns - 17.0);
+            apb_read(ADDR_STATUS, data);
+            if (!(data & CORE_RESET)) miss(not_shown, not_shown_first, $sformatf("%s, STATUS %h", label, data));
+          end
+        end
+      join
+      wait_core_ready();
+
+      // writes within five pclk cycles of snd_tready rising
+      if (start_mode == 1) apb_write(ADDR_CTRL, 32'h1);
+      else repeat (delay) @(posedge pclk);
+      if (!clear_in_reset) apb_write(ADDR_STATUS, CORE_RESET);
+      if (start_mode == 2) apb_write(ADDR_CTRL, 32'h1);
+
+      repeat (30) @(posedge pclk);
+      apb_read(ADDR_STATUS, data);
+      if (data & CORE_RESET) miss(set_again, set_again_first, $sformatf("%s, STATUS %h", label, data));
+      if (data & WITHDRAWN) miss(withdrawn, withdrawn_first, $sformatf("%s, STATUS %h", label, data));
+
+      // the start is taken after the reset, then aborted by a one-beat symbol
+      if (start_mode != 0) begin
+        bit taken;
+        realtime limit;
+        limit = $realtime + 2000.0;
+        while ((data & (ARMED | PENDING)) != ARMED && $realtime < limit) apb_read(ADDR_STATUS, data);
+        if ((data & (ARMED | PENDING)) != ARMED) begin
+          miss(not_armed, not_armed_first, $sformatf("%s, STATUS %h", label, data));
+        end else begin
+          send_beat(96'h0, 1'b1, 3'd0, taken);
+          idle(0);
+        end
+      end
+      settle();
+    end
+    report_misses(not_shown, 12, not_shown_first, "CORE_RESET not shown inside the core reset");
+    report_misses(set_again, 12, set_again_first, "CORE_RESET set again after it was cleared");
+    report_misses(withdrawn, 12, withdrawn_first, "WITHDRAWN set by a start written after the core reset");
+    report_misses(not_armed, 8, not_armed_first, "start written after the core reset not armed");
   endtask
 
   // random feedthrough traffic across core and APB resets
   task automatic test_feedthrough();
     logic [31:0] data;
     longint first_ft;
+    longint shown;
     watchdog_cycles = 20000;
     power_up();
     ft_mode = FT_RANDOM;
@@ -741,6 +875,18 @@ module tomball_snd_tb;
     repeat (200) @(posedge clk);
     if (first_cycle_ft_beats != first_ft + 3) fail($sformatf("%0d of 3 resets ended with a feedthrough beat", first_cycle_ft_beats - first_ft));
     if (ft_beats_shown < 3000) fail($sformatf("only %0d feedthrough beats shown", ft_beats_shown));
+
+    // a beat in every cycle across one-cycle core resets
+    shown = ft_beats_shown;
+    ft_mode = FT_EVERY;
+    for (int pulse = 0; pulse < 8; pulse++) begin
+      repeat (40 + 3 * pulse) @(posedge clk);
+      core_reset(1);
+    end
+    repeat (40) @(posedge clk);
+    ft_mode = FT_IDLE;
+    repeat (10) @(posedge clk);
+    if (ft_beats_shown - shown < 300) fail($sformatf("only %0d feedthrough beats shown across the one-cycle resets", ft_beats_shown - shown));
   endtask
 
   // random ready, then a stall across two soundings that fills the FIFO
@@ -921,6 +1067,78 @@ module tomball_snd_tb;
     expect_dropped(1000, "DROPPED after the arming run");
   endtask
 
+  // STATUS events that meet a core reset, or each other, on their way to pclk
+  task automatic test_crossings();
+    logic [31:0] data;
+    int misses;
+    string first;
+    watchdog_cycles = 200000;
+    power_up();
+    ft_mode = FT_RANDOM;
+
+    // early TLAST on beat 9, then a core reset 1 to 6 cycles later
+    misses = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      int delay;
+      delay = trial % 6 + 1;
+      start_sounding(32'h0000_0008);
+      wait_armed(2000.0, "start before an abort and a core reset");
+      idle((trial * 7) % 10);
+      send_symbol(SECOND, 0, 3'd0, EARLY_LAST, 9);
+      repeat (delay - 1) @(posedge clk);
+      core_reset(30);
+      wait_core_ready();
+      repeat (30) @(posedge pclk);
+      apb_read(ADDR_STATUS, data);
+      if ((data & (ERROR | ERROR_CODE)) != (ERROR | 32'h1000)) miss(misses, first, $sformatf("rst_n fell at abort + %0d cycles, STATUS %h", delay, data));
+      apb_write(ADDR_STATUS, ERROR | CORE_RESET);
+    end
+    report_misses(misses, 12, first, "abort lost to a core reset");
+
+    // a sounding with no active pair, then a core reset 8 to 22 cycles after its last beat
+    misses = 0;
+    for (int delay = 8; delay <= 22; delay++) begin
+      start_sounding(32'h0000_0000);
+      wait_armed(2000.0, "start with no active pair before a core reset");
+      send_sounding(SECOND);
+      repeat (delay - 1) @(posedge clk);
+      core_reset(30);
+      wait_core_ready();
+      repeat (30) @(posedge pclk);
+      apb_read(ADDR_STATUS, data);
+      if ((data & (DONE | ERROR)) != DONE) miss(misses, first, $sformatf("rst_n fell at last beat + %0d cycles, STATUS %h", delay, data));
+      apb_write(ADDR_STATUS, DONE | CORE_RESET);
+    end
+    report_misses(misses, 15, first, "DONE lost to a core reset");
+
+    // two aborts a few cycles apart, the second from the start pending behind the first; each offset moves the stream against pclk
+    for (int length = 1; length <= 4; length += 3) begin
+      misses = 0;
+      for (int offset = 0; offset < 20; offset++) begin
+        bit taken;
+        start_sounding(32'h0000_0008);
+        wait_armed(2000.0, "first of two starts");
+        apb_write(ADDR_CTRL, 32'h1);
+        expect_status(PENDING | ARMED | STORE_FREE, PENDING | ARMED, "second start behind an armed sounding");
+        idle(offset);
+        for (int symbol = 0; symbol < 12; symbol++) begin
+          for (int beat = 0; beat < length; beat++) send_beat(96'(beat + 1), beat == length - 1, 3'd0, taken);
+        end
+        idle(0);
+        repeat (30) @(posedge pclk);
+        apb_read(ADDR_STATUS, data);
+        if ((data & (ERROR | ERROR_CODE | PENDING)) != (ERROR | 32'h1000)) miss(misses, first, $sformatf("offset %0d clk cycles, STATUS %h", offset, data));
+        if (data & ARMED) begin
+          send_beat(96'h0, 1'b1, 3'd0, taken);
+          idle(0);
+          settle();
+        end
+        apb_write(ADDR_STATUS, ERROR);
+      end
+      report_misses(misses, 20, first, $sformatf("ERROR lost to two aborts in %0d-beat symbols", length));
+    end
+  endtask
+
   // Nc = 1 and inactive pairs, with random ready
   task automatic test_mixed();
     watchdog_cycles = 50000;
@@ -968,7 +1186,7 @@ module tomball_snd_tb;
     logic [31:0] data;
     logic error;
     logic [11:0] unmapped [$];
-    watchdog_cycles = 80000;
+    watchdog_cycles = 100000;
     power_up(1'b1);
     ft_mode = FT_RANDOM;
 
@@ -1038,6 +1256,42 @@ module tomball_snd_tb;
     settle();
     expect_status(STATUS_ALL, IDLE_STATUS | DONE | 32'h3000, "STATUS after both soundings");
     expect_dropped(1000, "DROPPED after both soundings");
+    test_access_after_apb_reset();
+  endtask
+
+  // accesses whose setup phase meets the end of an APB reset: an unmapped read and write, and a STATUS read
+  task automatic test_access_after_apb_reset();
+    logic [31:0] data;
+    logic error;
+    int unmapped = 0, status = 0, wait_states = 0;
+    string unmapped_first, status_first, wait_first;
+    for (int trial = 0; trial < 30; trial++) begin
+      int cycles;
+      int waits;
+      real rise;
+      bit write;
+      logic [11:0] address;
+      string access;
+      cycles = 2 + trial % 5;
+      rise = (trial / 5) % 2 == 0 ? 0.2 : 0.65;
+      write = trial / 10 == 1;
+      address = trial / 10 == 2 ? ADDR_STATUS : 12'h7bb;
+      if (write) access = $sformatf("write to %h", address);
+      else access = $sformatf("read of %h", address);
+      apb_access_after_reset(cycles, rise, write, address, 32'hffff_ffff, data, error, waits);
+      if (waits < 1 || waits > 2) miss(wait_states, wait_first, $sformatf("%s, %0d wait states after a %0d-cycle APB reset", access, waits, cycles));
+      if (address != ADDR_STATUS && (!error || (!write && data != 32'h0)))
+        miss(unmapped, unmapped_first, $sformatf("%s after a %0d-cycle APB reset, pslverr %b, prdata %h", access, cycles, error, data));
+      if (address == ADDR_STATUS && (error || data != IDLE_STATUS))
+        miss(status, status_first, $sformatf("%s after a %0d-cycle APB reset, pslverr %b, prdata %h", access, cycles, error, data));
+      repeat (2) @(posedge pclk);
+    end
+    report_misses(wait_states, 30, wait_first, "first access after an APB reset without one or two wait states");
+    report_misses(unmapped, 20, unmapped_first, "unmapped access waiting through an APB reset completed without apb_pslverr, or read not 0");
+    report_misses(status, 10, status_first, "STATUS read waiting through an APB reset is wrong");
+    expect_register(ADDR_CTRL, 32'hffff_ffff, 32'h0, "CTRL after the APB resets");
+    expect_register(ADDR_MAP, 32'hffff_ffff, 32'h0, "MAP after the APB resets");
+    expect_status(32'hffff_ffff, IDLE_STATUS, "STATUS after the APB resets");
   endtask
 
   // DROPPED through its upper bits to saturation, read back while it counts
@@ -1047,7 +1301,7 @@ module tomball_snd_tb;
     logic [31:0] previous;
     bit streaming;
     int symbol;
-    watchdog_cycles = 80000;
+    watchdog_cycles = 100000;
     power_up();
     ft_mode = FT_RANDOM;
     symbol = 0;
@@ -1081,6 +1335,65 @@ module tomball_snd_tb;
     settle();
     expect_dropped(0, "DROPPED after a core reset from saturation");
     expect_status(STATUS_ALL, IDLE_STATUS | CORE_RESET, "STATUS after a core reset from saturation");
+    apb_write(ADDR_STATUS, CORE_RESET);
+    test_dropped_across_reset();
+  endtask
+
+  // core resets in a stream of dropped beats at one a cycle; the count before each reset stays readable through it
+  task automatic test_dropped_across_reset();
+    logic [31:0] data;
+    int early = 0, late = 0, after = 0;
+    string early_first, late_first, after_first;
+    for (int trial = 0; trial < 9; trial++) begin
+      int lead;
+      int length;
+      int tail;
+      longint base;
+      lead = 200 + 67 * trial;
+      length = 300 + (trial * 29) % 201;
+      tail = trial % 3 == 0 ? 0 : trial % 3 == 1 ? 1 : 57;
+      base = beats_taken;
+
+      fork
+        begin
+          bit taken;
+          while (!stream_stop) send_beat(96'(beats_taken), beats_taken % BEATS == BEATS - 1, 3'd0, taken);
+          idle(0);
+        end
+        begin
+          wait_beats(base + lead);
+          fork
+            core_reset(length);
+            begin
+              @(negedge rst_n);
+              repeat (10) @(posedge pclk);
+              apb_read(ADDR_DROPPED, data);
+              if (data != beats_before_reset) miss(early, early_first, $sformatf("%0d beats, DROPPED %0d", beats_before_reset, data));
+              repeat (8) @(posedge pclk);
+              apb_read(ADDR_DROPPED, data);
+              if (data != beats_before_reset) miss(late, late_first, $sformatf("%0d beats, DROPPED %0d", beats_before_reset, data));
+
+              // the source shares rst_n, so it may also stop inside the reset
+              if (tail == 0) stream_stop = 1'b1;
+            end
+          join
+          wait_core_ready();
+          if (tail != 0) begin
+            wait_beats(beats_taken + tail);
+            stream_stop = 1'b1;
+          end
+        end
+      join
+      stream_stop = 1'b0;
+      repeat (10) @(posedge pclk);
+      apb_read(ADDR_DROPPED, data);
+      if (data != beats_since_reset) miss(after, after_first, $sformatf("%0d beats after a %0d-cycle reset, DROPPED %0d", beats_since_reset, length, data));
+    end
+    report_misses(early, 9, early_first, "DROPPED ten pclk cycles into a core reset is not the count before it");
+    report_misses(late, 9, late_first, "DROPPED late in a core reset is not the count before it");
+    report_misses(after, 9, after_first, "DROPPED after a core reset is not the count since it");
+    settle();
+    expect_status(STATUS_ALL, IDLE_STATUS | CORE_RESET, "STATUS after the resets in dropped beats");
   endtask
 
   initial begin
@@ -1107,6 +1420,7 @@ module tomball_snd_tb;
       "faded": test_faded();
       "apb": test_apb();
       "dropped": test_dropped();
+      "crossings": test_crossings();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     repeat (300) @(posedge clk);
