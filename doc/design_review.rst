@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, by reviewers who had no part in it and read only the requirements and the plan. Each finding below was shown with a failing case, and the plan was fixed without easing a requirement. The last column names the test or run that covers the case. Bench runs are the ``+test=`` runs of the top-level testbench, and model tests are in ``model/test_model.py`` and ``model/test_schedule.py``.
+The plan was reviewed twice before design work, by reviewers who had no part in it and read only the requirements and the plan. The later change to reset entry and the clock crossings was reviewed the same way, from the requirements, the changed sections of the plan and the RTL. Each finding below was shown with a failing case, and the plan was fixed without easing a requirement. The last column names the test or run that covers the case. Bench runs are the ``+test=`` runs of the top-level testbench, and model tests are in ``model/test_model.py`` and ``model/test_schedule.py``.
 
 First review
 ------------
@@ -113,3 +113,41 @@ Second review
      - A core reset of a few nanoseconds during a running sounding could fall between two ``pclk`` edges and leave software waiting.
      - The core's reset flag is held until the APB side acknowledges it, and STATUS.CORE_RESET stays set until software clears it.
      - Bench run ``resets``: a short core reset during a sounding.
+
+Review of the reset and crossing change
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - medium
+     - ``rst_n`` low at one ``clk`` edge with a feedthrough beat every cycle. The beat taken in the cycle before the one reset cycle was cleared from stage 1 by the reset, although its output cycle lies outside the reset.
+     - The feedthrough valid flops have no reset. ``accept`` is low in every reset cycle, and stage 2 closes when the next cycle is a reset cycle.
+     - Bench run ``feedthrough``: a beat every cycle across eight one-cycle core resets; unit bench ``feedthrough``.
+   * - C2
+     - medium
+     - A DONE or abort event in the first two or three ``clk`` cycles after an APB reset ends. The core-side request flops were still held by the APB reset, which reaches ``clk`` through a synchronizer, so the event was lost and software polling DONE waited for ever.
+     - The core-side request and mailbox flops are cleared only while both resets are asserted.
+     - Unit bench ``apb``: DONE and ERROR one to four ``clk`` cycles after an APB reset.
+   * - C3
+     - low
+     - A dropped beat, then a core reset shorter than the mailbox round trip (about three ``pclk`` cycles). DROPPED goes from the earlier count straight to the count since the reset.
+     - None. Holding the last count until a snapshot has taken it would add one round trip to the first update after every reset and bring it to the ten-cycle limit. The interface document states the case.
+     - Not covered by a test.
+   * - C4
+     - low
+     - An APB reset during a core reset clears DROPPED, which the Resets table did not cover.
+     - Specified: after both resets at once DROPPED is 0.
+     - Not covered by a test.
+   * - C5
+     - low
+     - The documents gave a reset latency of two or three edges and said that ``snd_tready`` is high in the first cycle of a core reset.
+     - Corrected to three or four edges, with ``snd_tready`` low in every reset cycle.
+     - Bench runs ``resets`` and ``feedthrough`` check ``snd_tready`` against ``rst_n`` every cycle.

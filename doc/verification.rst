@@ -28,9 +28,9 @@ Top-level testbench
    * - ``workload``
      - four Nc = 2 users back to back at full rate with ``fb_tready`` high, every word bit for bit, and ``FIGURE sounding_cycles`` from the first beat to the last word; it gives the activity for power
    * - ``resets``
-     - a core reset during ingest and during a stalled drain, short ``rst_n`` pulses with a start pending, an APB reset during a sounding, and a beat or access in the first cycle after each reset
+     - a core reset during ingest and during a stalled drain, short ``rst_n`` pulses with a start pending, an APB reset during a sounding, a beat or access in the first cycle after each reset, and CORE_RESET set once for each long core reset, cleared inside or just after it
    * - ``feedthrough``
-     - random single beats and bursts across resets: two cycles of latency and the data hold, every cycle
+     - random single beats and bursts across resets, and a beat every cycle across one-cycle core resets: two cycles of latency and the data hold, every cycle
    * - ``backpressure``
      - random ``fb_tready`` and one stall across two soundings, with the FIFO full
    * - ``malformed``
@@ -42,11 +42,15 @@ Top-level testbench
    * - ``faded``
      - psi at 0 and near 90 degrees, with random idle cycles between beats
    * - ``apb``
-     - reset values, read-back, unmapped addresses, W1C, START while pending and during a drain, and MAP written while a start is pending
+     - reset values, read-back, unmapped addresses, W1C, START while pending and during a drain, MAP written while a start is pending, and accesses whose setup phase meets the end of an APB reset
    * - ``dropped``
-     - 66,000 beats outside a sounding: DROPPED read while it counts, exact at 17,000 and 50,000 beats, held at 65,535, and 0 after a core reset
+     - 66,000 beats outside a sounding: DROPPED read while it counts, exact at 17,000 and 50,000 beats, held at 65,535, and 0 after a core reset; during a long core reset it holds the count of beats taken before it
+   * - ``crossings``
+     - an abort 1 to 6 cycles before a core reset, a sounding with no active pair 8 to 22 cycles before one, and two aborts a few cycles apart at 20 offsets against ``pclk``: ERROR, ERROR_CODE and DONE still arrive
 
 Every input changes on the falling clock edge, because inputs that change on the rising edge race the flops behind clock gates in Verilator. Each run has a watchdog and ends with ``BENCH PASS`` only when every check passed.
+
+The reset and crossing checks have known limits. The clk period is exactly a tenth of the ``pclk`` period, so the 20 offsets of the ``crossings`` run meet only ten phases. The CORE_RESET checks of the ``resets`` run read the flag inside resets of 45 cycles or more, which relies on the flag's round trip of three to four ``pclk`` cycles rather than the ten that the interface allows. A core reset shorter than the DROPPED mailbox's round trip, an APB reset during a core reset, and an event in the first cycles after an APB reset are not tested at the top (the last is tested in the unit bench ``apb``).
 
 Mutant survivors
 ----------------

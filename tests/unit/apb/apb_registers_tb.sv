@@ -935,6 +935,20 @@ module apb_registers_tb;
       #50;
       apb_write(StatusAddress, Sticky);
     end
+
+    // events in the first clk cycles after an apb reset, before the core side has seen it end
+    for (int trial = 0; trial < 8; trial++) begin
+      apb_reset(1 + trial % 3);
+      repeat (trial % 4) @(posedge clk);
+      if (trial % 2 == 0) begin
+        pulse_done();
+        expect_within_eight(StatusAddress, Done | Error | 32'h3000, Done, "DONE just after an apb reset");
+      end else begin
+        pulse_abort(2'd1);
+        expect_within_eight(StatusAddress, Done | Error | 32'h3000, Error | 32'h1000, "ERROR just after an apb reset");
+      end
+      apb_write(StatusAddress, Sticky);
+    end
   endtask
 
   // DROPPED is one count, never a mixture, while it changes every cycle
