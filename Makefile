@@ -211,7 +211,7 @@ unit:
 	$(MAKE) -C tests/unit/front feedthrough ingest_store feedback
 	$(MAKE) -C tests/unit/apb
 
-# equivalence proofs of the two mutants that survive the bench
+# equivalence proofs of the mutants that survive the bench
 survivors:
 	bash tests/formal/run.sh
 

@@ -55,7 +55,7 @@ The reset and crossing checks have known limits. The clk period is exactly a ten
 Mutant survivors
 ----------------
 
-The sign-off draw of 30 mutants over all modules and 20 in control logic leaves two survivors (commit bf63fef, 29 of 30 and 19 of 20 caught). Neither changes a port or register value that the specification defines in functional mode, and ``make survivors`` (``tests/formal/run.sh``) proves each equivalent to the original RTL in that mode.
+The sign-off draw of 30 mutants over all modules and 20 in control logic leaves three survivors (commit 53d66e2, 28 of 30 and 19 of 20 caught; the one in control logic is the ``vector_go`` mutant below). None of them changes a port or register value that the specification defines in functional mode, and ``make survivors`` (``tests/formal/run.sh``) proves each equivalent to the original RTL in that mode.
 
 .. list-table::
    :header-rows: 1
@@ -69,8 +69,13 @@ The sign-off draw of 30 mutants over all modules and 20 in control logic leaves 
    * - ``vector_go`` stuck at 1 on read ports 0 and 1 of the sequencer
      - The two ports change address in idle cycles instead of holding it. They feed only the vectoring CORDIC, whose input register loads only when ``vector_go`` was set, so it loads the same words.
      - ``sequencer_hold``: the sequencer, the register file and the vectoring CORDIC, wired as in ``givens_engine``, every output compared in every cycle
+   * - ``~reset_flag`` stuck at 1 in the logic of ``start_grant`` in the APB registers (sign-off mutant 20)
+     - The term is redundant after a core reset. The reset clears ``request_low_seen``, which is then set only while ``reset_flag`` is low, and ``reset_flag`` stays low until the next core reset. So ``request_low_seen`` is never high while the flag is, and the grant, which also needs ``request_low_seen``, is low whenever the flag is high.
+     - ``registers_grant``: ``apb_registers`` against its mutant, with both clocks and every input free, every output compared in every step
 
-Each proof is a miter of the original and the mutated copy, proved by k-induction in SymbiYosys (yices) with ``multiclock on``. One solver step is one edge of clk, so the latch of the clock-gate model and the flops behind it behave as in simulation. The miters register their free inputs on the rising edge, because every driver of these modules in the engine is a rising-edge flop. ``test_enable`` is tied low (functional mode). Both copies start from one arbitrary, equal state, and every flop of one copy is asserted equal to its twin in every later step, which makes both proofs inductive at depth 3. Entry 42 is compared only while clk is high, and ``read_addr[0]`` and ``read_addr[1]`` only while ``vector_valid`` is high, which is when the CORDIC's input register loads. The sequencer's schedule tables are mapped to logic (``memory_map -rom-only``), since k-induction treats a ROM's contents as free state.
+Each proof is a miter of the original and the mutated copy, proved by k-induction in SymbiYosys (yices) with ``multiclock on``. In the first two, one solver step is one edge of clk, so the latch of the clock-gate model and the flops behind it behave as in simulation. Those miters register their free inputs on the rising edge, because every driver of these modules in the engine is a rising-edge flop. The third leaves pclk, clk and all inputs free, so a step may move either clock, both or neither, and the proof covers every phase between the two asynchronous clocks. ``test_enable`` is tied low (functional mode). Both copies start from one arbitrary, equal state, and every flop of one copy (in the third, every clock-gate latch too) is asserted equal to its twin in every later step, which makes all three proofs inductive at depth 3. Entry 42 is compared only while clk is high, and ``read_addr[0]`` and ``read_addr[1]`` only while ``vector_valid`` is high, which is when the CORDIC's input register loads. The sequencer's schedule tables are mapped to logic (``memory_map -rom-only``), since k-induction treats a ROM's contents as free state.
+
+The third proof's first state must also have ``reset_flag`` low wherever ``request_low_seen`` is high, as every state after a core reset has. The miter assumes this of the first state and asserts it of every later one, so k-induction proves it along with the equivalence. Without the assumption the proof fails in its first step, from a state with both bits high that no reset leads to, and without the assertion the induction does not close.
 
 The second proof's cut is sound because the rest of the engine drives it only through ``write_data``, a free input of the miter, and reads it only through the compared outputs. ``read_data[0]``, ``read_data[1]`` and ``vector_magnitudes`` reach only the vectoring CORDIC, which lies inside the cut.
 
@@ -91,8 +96,12 @@ The mutated copies are made by the script from the RTL. The script fails unless 
      - proved by k-induction, 467 s
      - ``vector_next[6]`` stuck at 0 in the logic of ``vector_magnitudes`` (sign-off mutant 0)
      - counterexample in step 2, ``vector_magnitudes`` differs after a magnitude step
+   * - ``registers_grant``
+     - proved by k-induction, 3 s
+     - ``start_request_sync`` stuck at 1 in the logic of ``start_grant``
+     - counterexample in step 1, the mutant's map-capture clock gate opens with no start request
 
-The caught mutant of ``sequencer_hold`` fails at the state comparison, a cycle before the CORDIC's input register would differ, so that miter's output comparison has not been seen to fail on its own. In shift mode (``test_enable`` high) the first survivor is not equivalent: every entry then loads in every cycle, and entry 42 of the mutant shows write port 0's word at the next rising edge. The specification defines no register value in shift mode.
+The caught mutant of ``sequencer_hold`` fails at the state comparison, a cycle before the CORDIC's input register would differ, so that miter's output comparison has not been seen to fail on its own. The nearer choice for ``registers_grant``, ``request_low_seen`` stuck at 1 in the same term, passes all eleven tests of the bench, so ``start_request_sync`` stuck at 1 is used instead. In shift mode (``test_enable`` high) the first survivor is not equivalent: every entry then loads in every cycle, and entry 42 of the mutant shows write port 0's word at the next rising edge. The specification defines no register value in shift mode.
 
 Unit benches
 ------------

@@ -20,3 +20,12 @@ module formal_clock (
   end
 
 endmodule
+
+// first solver step, for miters whose clocks are free inputs
+module formal_start (
+  output first
+);
+
+  assign first = $initstate;
+
+endmodule

@@ -43,6 +43,16 @@ mutate "$root/rtl/givens_sequencer.sv" "$build/mutants/sequencer_magnitudes.sv" 
   'module givens_sequencer' 'module givens_sequencer_mutant' \
   'vector_next.operands == OPERANDS_MAGNITUDES' "vector_operands_t'(1'b0) == OPERANDS_MAGNITUDES" || exit 1
 
+# survivor 3, ~reset_flag stuck at 1 in the logic of start_grant
+mutate "$root/rtl/apb_registers.sv" "$build/mutants/registers_grant.sv" \
+  'module apb_registers (' 'module apb_registers_mutant (' \
+  'store_free & request_low_seen & ~reset_flag' "store_free & request_low_seen & 1'b1" || exit 1
+
+# its bad input, start_request_sync stuck at 1 in the same logic
+mutate "$root/rtl/apb_registers.sv" "$build/mutants/registers_grant_request.sv" \
+  'module apb_registers (' 'module apb_registers_mutant (' \
+  'assign start_grant = start_request_sync &' "assign start_grant = 1'b1 &" || exit 1
+
 failed=0
 
 # a survivor must pass by induction, and its bad input must fail with a counterexample
@@ -69,7 +79,7 @@ prove() {
 # every proof, or those named on the command line
 proofs=("$@")
 if [ $# -eq 0 ]; then
-  proofs=(regfile_clock sequencer_hold)
+  proofs=(regfile_clock sequencer_hold registers_grant)
 fi
 
 for proof in "${proofs[@]}"; do
