@@ -457,3 +457,26 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - 1 h 19 min for the first pass, 37.8 GB
      - ``r32_clean_run.rst``
+   * - r35
+     - 53d66e2 (first attempt 4f99bc5, stopped at placement on a scan chain ending in two synchronizer first stages, fixed in a688fac)
+     - global route, from an empty build folder; the incremental route after the last repairs had not ended after 110 minutes, so no detailed route and no sign-off
+     - +19.5 (clock tree)
+     - 0.0 (clock tree)
+     - +13.4 (clock tree)
+     - 0 (before the incremental pass)
+     - 
+     - 27,221 (clock tree)
+     - synthesis to clock tree 39 min; global route stopped
+     - ``r35_reset_change.rst``
+   * - r36
+     - 53d66e2 without the last hold pass on the final global route, from r35's clock tree
+     - global route only, 4 threads; the same incremental route was still running after 20 minutes
+     - 
+     - 
+     - 
+     - 0 (before the incremental pass)
+     - 
+     - 
+     - stopped
+     - ``r35_reset_change.rst``
+
