@@ -470,13 +470,13 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - ``r35_reset_change.rst``
    * - r36
      - 53d66e2 without the last hold pass on the final global route, from r35's clock tree
-     - global route only, 4 threads; the same incremental route was still running after 20 minutes
-     - 
-     - 
-     - 
+     - global route only, 4 threads; the same incremental route ended after 48 minutes with long detours
+     - -146.1 (global route, ``fb_tlast``)
+     - -842.3
+     - -38.2 (global route)
      - 0 (before the incremental pass)
      - 
-     - 
-     - stopped
+     - 27,631 (global route)
+     - 93 min for global route
      - ``r35_reset_change.rst``
 

@@ -65,7 +65,16 @@ The stage's first passes behaved as in r32. Slew repair on the first route inser
 
 The incremental pass that follows (``global_route -end_incremental``, after the slew buffers, the ten hold cells and a legalization with 0.1 um of mean displacement) did not end. It ran on one thread in FastRoute's maze router (``mazeRouteMSMD`` under ``GlobalRouter::updateDirtyRoutes``, from a stack sample) for more than 110 minutes, where the whole stage took 31 minutes in r32 and 46 minutes on four threads in r33. No net of the clock-tree database has more than 104 pins, so no single large net explains it.
 
-Trial r36 ran the stage again from r35's clock tree in another clone, on four threads, without the last hold pass of a0c65e3. It reached the same hold cells at the same point, inserted the same 146 slew buffers, and its incremental route was still in the same maze routing (stack sample) 20 minutes later, where r32's whole stage took 31 minutes. The last hold pass is therefore not the cause. The cause is not found, and the next step is to run the incremental route with its own verbose output on this database, or to route the changed nets by a second full global route instead.
+Trial r36 ran the stage again from r35's clock tree in another clone, on four threads, without the last hold pass of a0c65e3. It reached the same hold cells at the same point, inserted the same 146 slew buffers, and its incremental route was still in the same maze routing (stack sample) 20 minutes later, where r32's whole stage took 31 minutes. The last hold pass is therefore not the cause. The incremental route of r36 ended after 48 minutes, and the stage's summary shows that it routed badly:
+
+.. code-block:: text
+
+   clk                  -146.1       -842.3       37  u_feedback.fb_tlast$_SDFFE_PN0P_/QN -> fb_tlast
+   regfile_bypass         16.1   regfile_read   62.2   regfile_write  320.6
+   hold: worst -38.2 ps, total -1477.7 ps
+   electrical: 105 slew, 0 capacitance, 0 fanout violations
+
+Setup and hold had met on the full route before it, and the slew pass had just repaired every pin, so the incremental route has given some of the changed nets long detours. The cause inside the router is not found. The next step is to route the changed nets by a full global route instead of the incremental one, which trial r37 runs.
 
 Result
 ------
