@@ -74,7 +74,7 @@ Trial r36 ran the stage again from r35's clock tree in another clone, on four th
    hold: worst -38.2 ps, total -1477.7 ps
    electrical: 105 slew, 0 capacitance, 0 fanout violations
 
-Setup and hold had met on the full route before it, and the slew pass had just repaired every pin, so the incremental route has given some of the changed nets long detours. The cause inside the router is not found. The next step is to route the changed nets by a full global route instead of the incremental one, which trial r37 runs.
+Setup had met after the first route's repair (+20.1 ps) and the slew pass had just repaired every pin, while hold on the final full route was at -71.0 ps before this trial left it unrepaired. A miss of 146 ps on the wire from an output register to its pin, and 105 slew pins, point to long detours that the incremental route gave some of the changed nets. The cause inside the router is not found. The next step is to route the changed nets by a full global route instead of the incremental one, which trial r37 runs.
 
 Result
 ------
