@@ -459,7 +459,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - ``r32_clean_run.rst``
    * - r35
      - 53d66e2 (first attempt 4f99bc5, stopped at placement on a scan chain ending in two synchronizer first stages, fixed in a688fac)
-     - global route, from an empty build folder; the incremental route after the last repairs had not ended after 110 minutes, so no detailed route and no sign-off
+     - global route, from an empty build folder; the incremental route after the last repairs had not ended after 162 minutes and was stopped, so no detailed route and no sign-off
      - +19.5 (clock tree)
      - 0.0 (clock tree)
      - +13.4 (clock tree)

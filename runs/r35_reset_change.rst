@@ -63,7 +63,7 @@ The stage's first passes behaved as in r32. Slew repair on the first route inser
    [INFO RSZ-0046] Found 237 endpoints with hold violations.  (-71.0 ps, at a FIFO macro's address pin)
    [INFO RSZ-0032] Inserted 10 hold buffers.                  (worst hold +10.2 ps)
 
-The incremental pass that follows (``global_route -end_incremental``, after the slew buffers, the ten hold cells and a legalization with 0.1 um of mean displacement) did not end. It ran on one thread in FastRoute's maze router (``mazeRouteMSMD`` under ``GlobalRouter::updateDirtyRoutes``, from a stack sample) for more than 110 minutes, where the whole stage took 31 minutes in r32 and 46 minutes on four threads in r33. No net of the clock-tree database has more than 104 pins, so no single large net explains it.
+The incremental pass that follows (``global_route -end_incremental``, after the slew buffers, the ten hold cells and a legalization with 0.1 um of mean displacement) did not end. It ran on one thread in FastRoute's maze router (``mazeRouteMSMD`` under ``GlobalRouter::updateDirtyRoutes``, from a stack sample) for 162 minutes, where the whole stage took 31 minutes in r32 and 46 minutes on four threads in r33, and was then stopped. No net of the clock-tree database has more than 104 pins, so no single large net explains it.
 
 Trial r36 ran the stage again from r35's clock tree in another clone, on four threads, without the last hold pass of a0c65e3. It reached the same hold cells at the same point, inserted the same 146 slew buffers, and its incremental route was still in the same maze routing (stack sample) 20 minutes later, where r32's whole stage took 31 minutes. The last hold pass is therefore not the cause. The incremental route of r36 ended after 48 minutes, and the stage's summary shows that it routed badly:
 
@@ -79,4 +79,4 @@ Setup had met after the first route's repair (+20.1 ps) and the slew pass had ju
 Result
 ------
 
-Run r35 did not reach the detailed route within the session, so the changed RTL has no routed database and no sign-off result. The README, its table and ``signoff/pending`` keep the figures of r32, marked as those of the RTL before the change. Placement and clock-tree figures of r35 are above.
+Run r35 was stopped in global route, so the changed RTL has no routed database and no sign-off result. The README, its table and ``signoff/pending`` keep the figures of r32, marked as those of the RTL before the change. Placement and clock-tree figures of r35 are above.
