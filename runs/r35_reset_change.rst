@@ -74,7 +74,13 @@ Trial r36 ran the stage again from r35's clock tree in another clone, on four th
    hold: worst -38.2 ps, total -1477.7 ps
    electrical: 105 slew, 0 capacitance, 0 fanout violations
 
-Setup had met after the first route's repair (+20.1 ps) and the slew pass had just repaired every pin, while hold on the final full route was at -71.0 ps before this trial left it unrepaired. A miss of 146 ps on the wire from an output register to its pin, and 105 slew pins, point to long detours that the incremental route gave some of the changed nets. The cause inside the router is not found. The next step is to route the changed nets by a full global route instead of the incremental one, which trial r37 runs.
+Setup had met after the first route's repair (+20.1 ps) and the slew pass had just repaired every pin, while hold on the final full route was at -71.0 ps before this trial left it unrepaired. A miss of 146 ps on the wire from an output register to its pin, and 105 slew pins, point to long detours that the incremental route gave some of the changed nets. The cause inside the router is not found. Trial r37 replaced the incremental route by a full global route after the same repairs, from r35's clock tree on six threads. The two full routes before the repairs took 8 min 9 s and 4 min 35 s, as in r35. The third one, after the slew and hold cells, was still in the maze router more than 40 minutes later, and printed one warning:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: u_feedback.held_clk
+
+So the route after the last repairs is what fails, incremental or not. The second full route of every trial already needed extra iterations to remove overflow, and its parasitic estimate warned of missing routes to pins of new hold cells (``hold17779/A`` on the core reset register's net, among 1,000 warnings). The block is near the edge of routability after the repairs of this RTL, and the first place to look is the congestion of that second route around the feedback FIFO, where the worst hold (-71.0 ps at a macro's address pin) and the disabled NDR both lie.
 
 Result
 ------
