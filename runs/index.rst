@@ -481,7 +481,7 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - ``r35_reset_change.rst``
    * - r37
      - 53d66e2 with a full global route in place of the incremental one after the last repairs, from r35's clock tree
-     - global route only, 6 threads; the route after the repairs was still in the maze router after 40 minutes and was stopped
+     - global route only, 6 threads; the route after the repairs was still in the maze router after more than 25 minutes and was stopped
      - 
      - 
      - 

@@ -74,7 +74,7 @@ Trial r36 ran the stage again from r35's clock tree in another clone, on four th
    hold: worst -38.2 ps, total -1477.7 ps
    electrical: 105 slew, 0 capacitance, 0 fanout violations
 
-Setup had met after the first route's repair (+20.1 ps) and the slew pass had just repaired every pin, while hold on the final full route was at -71.0 ps before this trial left it unrepaired. A miss of 146 ps on the wire from an output register to its pin, and 105 slew pins, point to long detours that the incremental route gave some of the changed nets. The cause inside the router is not found. Trial r37 replaced the incremental route by a full global route after the same repairs, from r35's clock tree on six threads. The two full routes before the repairs took 8 min 9 s and 4 min 35 s, as in r35. The third one, after the slew and hold cells, was still in the maze router more than 40 minutes later, and printed one warning:
+Setup had met after the first route's repair (+20.1 ps) and the slew pass had just repaired every pin, while hold on the final full route was at -71.0 ps before this trial left it unrepaired. A miss of 146 ps on the wire from an output register to its pin, and 105 slew pins, point to long detours that the incremental route gave some of the changed nets. The cause inside the router is not found. Trial r37 replaced the incremental route by a full global route after the same repairs, from r35's clock tree on six threads. The two full routes before the repairs took 8 min 9 s and 4 min 35 s, as in r35. The third one, after the slew and hold cells, was still in the maze router more than 25 minutes later, where the two before it had each taken under nine, and printed one warning:
 
 .. code-block:: text
 

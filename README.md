@@ -40,7 +40,7 @@ Timing figures rest on the abstract fakeram timing views, so paths through the m
 
 ## Open
 
-- Layout of the changed RTL: run r35 at commit 53d66e2 stopped in global route, where the incremental route after the last slew and hold repairs ran for hours in FastRoute's maze router. Without the last hold repair (trial r36) it ended after 48 minutes but left setup at -146.1 ps, hold at -38.2 ps and 105 slew pins, and a full route in its place (trial r37) was still running after 40 minutes, so the route after the last repairs is what fails on this database. Its clock tree met setup (+19.5 ps) and hold (+13.4 ps) with the register-file groups positive. The table holds no figure of the changed RTL.
+- Layout of the changed RTL: run r35 at commit 53d66e2 stopped in global route, where the incremental route after the last slew and hold repairs ran for hours in FastRoute's maze router. Without the last hold repair (trial r36) it ended after 48 minutes but left setup at -146.1 ps, hold at -38.2 ps and 105 slew pins, and a full route in its place (trial r37) was still running after more than 25 minutes, where the full routes before it took under nine, so the route after the last repairs is what fails on this database. Its clock tree met setup (+19.5 ps) and hold (+13.4 ps) with the register-file groups positive. The table holds no figure of the changed RTL.
 - Hold (run r32): one scan input misses, 4.8 ps at SS, 4.9 ps at TT and 7.8 ps at FF in both modes, and a second one by 0.07 ps at FF. The path is a bare wire from `u_store.write_word[3][18]` to the scan input of the output register `u_feedthrough.out_data[201]`, which is clocked 50 ps later at FF. It met the scan pass's 15 ps at the first global route and missed by 5.4 ps on the final one, and the hold swaps on the routed block find no cell on it to slow. Commit a0c65e3 repairs hold once more on the final global route, which took 6 cells and left worst hold at +10.1 ps there (run r33, `runs/r32_clean_run.rst`). Not yet routed.
 - Setup at global route: one endpoint, `u_store.write_word[2][46]`, reads -56.9 ps at global route, because its launch register sits 161 ps later in the gated tree than its capture register and the path carries four delay cells for the hold of other start points. The swaps take it to +10.0 ps on the routed block (runs r28 and r32).
 - Three mutants survive the bench on the changed RTL (sign-off draw at 53d66e2 under `.ci/run`: 28 of 30 and 19 of 20 caught): an inverted clock into one register-file entry's clock gate, a read address that changes in idle cycles, and a redundant term of the start grant (`~reset_flag` stuck at 1). `make survivors` proves each equivalent to the RTL in functional mode by k-induction (`tests/formal/`, `doc/verification.rst`), so no test of the specification can catch them.
