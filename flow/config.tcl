@@ -176,12 +176,19 @@ set leaf_rounds 6
 set leaf_delay_cell BUFx4_ASAP7_75t_L
 # a leaf whose registers spread wider than this (um) is split
 set leaf_span_limit 25
-# SRAM clocks lead the registers' mean arrival by this much (ps, SS); wire to the tap counts this
-# much a micron
+# SRAM clocks lead the registers' mean arrival by this much (ps, SS), within the tolerance after the
+# tap rounds and within the limit once the tree is finished
 set sram_clock_lead 80
-set sram_clock_wire_weight 0.5
+set sram_clock_tolerance 15
+set sram_clock_lead_limit 40
+set sram_clock_rounds 4
+# a branch's first estimate: both buffers, and so much a micron of wire from the tap; the wire also
+# counts against a tap by its weight
+set sram_clock_branch_delay 45
+set sram_clock_wire_delay 0.2
+set sram_clock_wire_weight 0.25
+set sram_clock_tap_buffer BUFx8_ASAP7_75t_L
 set sram_clock_buffer BUFx4_ASAP7_75t_L
-set sram_clock_buffer_delay 20
 # port registers within these limits (ps) of the mean clock arrival, early and late
 set port_early_limit 15
 set port_late_limit 25

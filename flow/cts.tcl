@@ -62,10 +62,14 @@ puts "clock gates: $resized_gates resized"
 balance_clock_leaves clk SS $leaf_early_limit $leaf_late_limit $leaf_delay_step $leaf_rounds $leaf_delay_cell \
   $input_names $port_input_window
 
-# Each SRAM takes its clock from the ungated tree net whose arrival is nearest to the registers'
-# mean less the lead, weighed against the wire to it. The macros hold their inputs for 50 ps, and
-# a lead of about that much at FF spares the hold buffers on the 2,100 SRAM inputs; their write
-# data and addresses come from registers, so the setup side has room for it.
+# Each SRAM is clocked about sram_clock_lead ahead of the registers' mean arrival. The macros hold
+# their inputs for 50 ps, and that lead at FF spares the hold buffers on the 2,100 SRAM inputs; their
+# write data and addresses come from registers, so the setup side has room for it. Each macro gets a
+# branch of its own: a buffer at the tap, beside a driver or buffer of an ungated tree net, and one
+# beside the clock pin. The tap buffer keeps the branch's wire off the tree, and a tree net feeds one
+# branch at most. In run r35 five macros hung straight on one upper-level net, whose wire repair then
+# delayed half the registers and clocked the FIFO macros 90 ps after the mean, and their inputs took
+# 1,100 hold cells in the 12 um channel between two of them.
 proc ungated_from_clk {inst} {
   set net [[$inst findITerm A] getNet]
   while {$net ne "NULL"} {
@@ -94,6 +98,7 @@ proc ungated_tree_nets {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    if {[string match sram_clock_* [$inst getName]]} continue
     set output [$inst findITerm Y]
     set net [$output getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![ungated_from_clk $inst]} continue
@@ -110,44 +115,136 @@ proc ungated_tree_nets {} {
   return $found
 }
 
-estimate_parasitics -placement
-set sram_goal [expr {[mean_clock_arrival clk SS] - $sram_clock_lead - $sram_clock_buffer_delay}]
-set sram_buffers 0
-set tree_nets [ungated_tree_nets]
-if {![llength $tree_nets]} {
-  error "the clock tree has no ungated net"
+proc pin_arrival {pin corner} {
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+  return [sta::time_sta_ui [dict get $arrivals clk $corner]]
 }
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-foreach entry $sram_clock_pins {
-  lassign $entry pin net_name
+
+# beside the clock pin, outside the macro's halo
+proc sram_buffer_location {pin} {
+  global macro_halo
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   lassign [box_centre [$pin getBBox]] x y
+  set macro_box [[$pin getInst] getBBox]
+  set offset [expr {round(($macro_halo + 1.0) * $dbu)}]
+  if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+    return [list [expr {$x - $offset}] $y]
+  }
+  return [list [expr {$x + $offset}] $y]
+}
+
+proc place_new_buffer {name master_name x y input_net} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
+  $output_net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output_net
+}
+
+# the tap net for one macro: nearest to the target arrival at the pin, with the branch estimated
+# from its length and corrected by what the last round measured
+proc choose_sram_tap {pin target correction used} {
+  global sram_tree_nets sram_clock_branch_delay sram_clock_wire_delay sram_clock_wire_weight
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [sram_buffer_location $pin] x y
   set best ""
-  foreach candidate $tree_nets {
+  foreach candidate $sram_tree_nets {
     lassign $candidate net arrival points
+    if {[lsearch -exact $used [$net getName]] >= 0} continue
     set distance ""
     foreach point $points {
       lassign $point point_x point_y
       set here [expr {double(abs($point_x - $x) + abs($point_y - $y)) / $dbu}]
-      set distance [expr {$distance eq "" ? $here : min($distance, $here)}]
+      if {$distance eq "" || $here < $distance} {
+        set distance $here
+        set tap_point $point
+      }
     }
-    set score [expr {abs($arrival - $sram_goal) + $sram_clock_wire_weight * $distance}]
+    set estimate [expr {$arrival + $sram_clock_branch_delay + $sram_clock_wire_delay * $distance + $correction}]
+    set score [expr {abs($estimate - $target) + $sram_clock_wire_weight * $distance}]
     if {$best eq "" || $score < [lindex $best 0]} {
-      set best [list $score $net $arrival $distance]
+      set best [list $score $net $arrival $distance $tap_point]
     }
   }
-  lassign $best score net arrival distance
+  return $best
+}
 
-  # a buffer of its own beside the clock pin keeps the macro's load off the tree net
-  set name sram_clock_buffer_[incr sram_buffers]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] $name]
-  set buffer_net [odb::dbNet_create $block ${name}_net]
-  $buffer_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffer_net
-  $pin connect $buffer_net
-  $buffer setLocation [expr {$x - round(($macro_halo + 1.0) * $dbu)}] $y
-  $buffer setPlacementStatus PLACED
-  puts [format "%s clocked from %s, %.1f ps for %.1f ps, %.1f um away" [[$pin getInst] getName] [$net getName] $arrival $sram_goal $distance]
+estimate_parasitics -placement
+set sram_target [expr {[mean_clock_arrival clk SS] - $sram_clock_lead}]
+set sram_tree_nets [ungated_tree_nets]
+if {![llength $sram_tree_nets]} {
+  error "the clock tree has no ungated net"
+}
+
+# taps in rounds: each macro whose clock misses the target by more than the tolerance is moved to
+# another tap, with the branch delay that this round measured
+set sram_corrections {}
+foreach entry $sram_clock_pins {
+  lappend sram_corrections 0.0
+}
+set sram_taps {}
+for {set round 1} {$round <= $sram_clock_rounds} {incr round} {
+  set used {}
+  set branches {}
+  set index 0
+  foreach entry $sram_clock_pins {
+    lassign $entry pin net_name
+    set correction [lindex $sram_corrections $index]
+    set tap [choose_sram_tap $pin $sram_target $correction $used]
+    if {$tap eq ""} {
+      error "no ungated tree net is left for [[$pin getInst] getName]"
+    }
+    lassign $tap score net arrival distance tap_point
+    lappend used [$net getName]
+    lassign $tap_point tap_x tap_y
+    lassign [sram_buffer_location $pin] x y
+    set branch_net [place_new_buffer sram_clock_tap_$index $sram_clock_tap_buffer $tap_x $tap_y $net]
+    set pin_net [place_new_buffer sram_clock_buffer_$index $sram_clock_buffer $x $y $branch_net]
+    $pin connect $pin_net
+    lappend branches [list $pin $net $arrival $distance]
+    incr index
+  }
+
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk SS]
+  set sram_target [expr {$mean - $sram_clock_lead}]
+  set misses 0
+  set index 0
+  set next_corrections {}
+  foreach branch $branches {
+    lassign $branch pin net arrival distance
+    set pin_name [[$pin getInst] getName]/clk
+    set measured [pin_arrival $pin_name SS]
+    set estimate [expr {$arrival + $sram_clock_branch_delay + $sram_clock_wire_delay * $distance}]
+    lappend next_corrections [expr {$measured - $estimate}]
+    set error [expr {$measured - $sram_target}]
+    if {abs($error) > $sram_clock_tolerance} {
+      incr misses
+    }
+    puts [format "round %d: %s from %s (%.1f ps), %.1f um, clock at %.1f ps, %.1f ps ahead of the mean" \
+      $round [[$pin getInst] getName] [$net getName] $arrival $distance $measured [expr {$mean - $measured}]]
+    incr index
+  }
+  set sram_corrections $next_corrections
+  if {!$misses || $round == $sram_clock_rounds} break
+
+  # take every branch down for the next round
+  foreach branch $branches {
+    lassign $branch pin
+    set pin_net [$pin getNet]
+    $pin disconnect
+    set sram_buffer [[$pin_net getFirstOutput] getInst]
+    set branch_net [[$sram_buffer findITerm A] getNet]
+    set tap_buffer [[$branch_net getFirstOutput] getInst]
+    odb::dbInst_destroy $sram_buffer
+    odb::dbInst_destroy $tap_buffer
+    odb::dbNet_destroy $pin_net
+    odb::dbNet_destroy $branch_net
+  }
 }
 
 # the constraints again, now with the tree's latencies for the port budgets
@@ -167,6 +264,20 @@ detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 foreach corner $cts_corners {
   report_port_registers $corner
+}
+
+# the macros' clock lead on the finished tree
+foreach corner $cts_corners {
+  set mean [mean_clock_arrival clk $corner]
+  foreach entry $sram_clock_pins {
+    set name [[[lindex $entry 0] getInst] getName]
+    set lead [expr {$mean - [pin_arrival $name/clk $corner]}]
+    puts [format "%s clock %.1f ps ahead of the mean at %s" $name $lead $corner]
+    if {$corner eq "SS" && abs($lead - $sram_clock_lead) > $sram_clock_lead_limit} {
+      error [format "%s is clocked %.1f ps ahead of the mean at SS, outside %d +/- %d ps" $name $lead \
+        $sram_clock_lead $sram_clock_lead_limit]
+    }
+  }
 }
 
 # scan chains in runs of one leaf clock each, ahead of hold repair
