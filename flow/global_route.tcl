@@ -80,9 +80,13 @@ global_route -congestion_iterations 100 -congestion_report_file $route_dir/conge
 # run r32 a scan input that met its 15 ps there missed by 5.4 ps on the final route and by 7.8 ps
 # once extracted, on a bare wire from a register that the swaps could not slow, so hold is repaired
 # once more on the final route (run r33: 6 cells, worst hold from -5.4 to +10.1 ps).
+# Legalizing the hold cells moved cells up to 37.6 um in run r38, and on the final route the
+# register-file bypass missed setup by 71.2 ps on 36 endpoints, after the repair on the first route
+# had met it. Setup is therefore repaired once more here, ahead of the last hold pass.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $route_final_hold_margin -setup_margin $route_setup_margin \
   -max_buffer_percent $hold_buffer_percent
 detailed_placement -max_displacement $max_displacement

@@ -1,0 +1,78 @@
+Runs r38 and r39: SRAM clock branches
+=====================================
+
+Cause of r35's global-route failure
+-----------------------------------
+
+Run r35's clock-tree database was read again at SS and FF on placement estimates. The four FIFO macros were clocked after the registers' mean arrival, not ahead of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - SS (ps)
+     - FF (ps)
+   * - registers' mean
+     - 537.3
+     - 359.6
+   * - FIFO macros 0 to 3
+     - 624.2 to 642.4
+     - 436.8 to 453.2
+   * - channel-store macros 0 to 3
+     - 418.2 to 508.5
+     - 269.2 to 335.1
+
+The clock-tree stage had hung each macro's clock buffer on the ungated tree net whose driver arrival was nearest to the mean less 100 ps, with the wire to the nearest buffer of that net counted against it. Five macros, the four FIFO macros in the north-east and channel-store macro 1 in the south, took ``clknet_1_1_0_clk_regs``, a net one level below the root of the register tree (377.6 ps for a target of 377.4 ps). Its wire then spanned the die, and ``repair_clock_nets`` inserted ``max_length11796`` and ``wire11794`` (BUFx24) on it. The second of these took 127 ps at FF and sat ahead of the macros and of half the register tree, so the mean moved later and the FIFO macros later still.
+
+A FIFO macro's inputs then needed about 170 ps of data delay at FF (its 50 ps hold, the 8 ps uncertainty and a clock 110 ps later than that of the FIFO's registers). A typical input carried seven to ten hold cells:
+
+.. code-block:: text
+
+   u_feedback.u_held_gate.u_icg/GCLK ... u_feedback.held_index[6]$_DFF_P_/CLK   358.0   (FF)
+   hold14562 hold14557 hold13209 hold14558 hold12421 hold14559 hold13210 ... hold14561
+   u_feedback.g_macro[1].u_sram.u_macro/clk                                    469.1
+   library hold time 50.00, slack +1.49
+
+On r35's clock-tree database 1,137 hold cells stood in the 12 um channel between FIFO macros 0 and 1 (x from 176.7 to 188.7 um, 504 um2), and the 5 um bins there were 90 to 96% full. Those macros' M1 to M4 obstructions close the channel on both sides. In trial r36 the legalizer then moved hold cells of that channel up to 41 um, and its incremental route detoured the nets there, which gave the clock of ``fb_tlast`` 345 ps of slew and the -146.1 ps of setup. This is the congestion that the global routes after the repairs of r35, r36 and r37 could not resolve.
+
+Fix
+---
+
+Commit 4a56878 gives each macro a clock branch of its own. A BUFx8 at the tap sits beside a driver or buffer of an ungated tree net, a BUFx4 sits beside the clock pin, and each tree net feeds one branch at most, so a branch's wire never loads the tree. The tap is chosen for the arrival that it gives at the pin, estimated from the tap's arrival and the branch's length, and the branches are measured and chosen again with the measured branch delay until every macro is within 15 ps of 80 ps ahead of the mean at SS or four rounds have passed. The stage fails if a macro's lead on the finished tree is more than 40 ps off. The run records of both runs below reached the fourth round with every macro within the tolerance.
+
+.. code-block:: text
+
+   round 4: u_feedback.g_macro\[3\].u_sram.u_macro from delaynet_27_clk (267.3 ps), 120.7 um, clock at 400.1 ps, 78.2 ps ahead of the mean
+   u_feedback.g_macro\[0\].u_sram.u_macro clock 76.5 ps ahead of the mean at SS
+   ...
+   u_store.g_macro\[3\].u_sram.u_macro clock 94.0 ps ahead of the mean at SS
+   u_feedback.g_macro\[3\].u_sram.u_macro clock 49.4 ps ahead of the mean at FF
+
+On the finished tree the macros lead the mean by 76.1 to 94.0 ps at SS and by 47.2 to 58.1 ps at FF.
+
+Clock tree
+----------
+
+Trial r38 ran the clock-tree and global-route stages of 4a56878 from r35's placement in another clone (8 threads). Run r39 is ``make signoff`` in a fresh clone of 4a56878 with an empty build folder (8 threads, 12 for the detailed route). Its placement and clock tree equal r38's: the stage summaries are identical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock tree
+     - r35
+     - r38 and r39
+   * - setup WNS (ps)
+     - +19.5
+     - +24.5
+   * - hold WNS (ps)
+     - +13.4
+     - +13.6
+   * - register-file read, bypass, write (ps)
+     - +96.6, +31.0, +353.4
+     - +103.7, +33.1, +356.9
+   * - cell area (um2)
+     - 27,221
+     - 26,983
+   * - hold cells at the stage (input, scan, SRAM, register)
+     - 3,953, 1,947, 844, 3,869
+     - 3,935, 1,847, 0, 1,553
