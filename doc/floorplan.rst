@@ -147,7 +147,7 @@ Two steps follow, ahead of timing repair. The registers behind each interface ar
 Repair ahead of the detailed route
 ----------------------------------
 
-The block is routed in detail once. Hold is repaired twice before that: at the clock-tree stage on placement estimates at SS and FF with a 15 ps margin, and at the global-route stage on the global route's parasitics at SS, TT and FF with a 25 ps margin. The global-route stage first repairs slew with a margin of 20% of the limit and setup with a 20 ps margin, then hold, then setup again. The hold cells are then legalized, the block is routed globally again, and slew is repaired once more on that route, because legalizing thousands of hold cells stretches wires (run r25). Hold repair does not break setup where the estimate shows it. On r23's layout, hold at FF came out up to 20 ps worse once extracted on 100 endpoints outside the feedthrough that met it at global route, and the feedthrough inputs, which were then clocked late, missed by up to 31 ps. Those figures set the margin. The kit's delay cells (HB1xp67 to HB4xp67) are allowed for hold, although the platform bars every ``*xp*`` cell, because buffers alone crowded the west feedthrough strip beyond what global routing could route. The resizer would update the global route of every net that it changes on one thread, so the block is routed globally again as a whole after the repairs, and the detailed route follows those guides.
+The block is routed in detail once. Hold is repaired twice before that: at the clock-tree stage on placement estimates at SS and FF with a 15 ps margin, and at the global-route stage on the global route's parasitics at SS, TT and FF with a 25 ps margin. The global-route stage first repairs slew with a margin of 20% of the limit and setup with a 20 ps margin, then hold, then setup again. The hold cells are then legalized and the block is routed globally again. Legalizing thousands of hold cells stretches wires and moves some cells by up to 40 um, so slew (run r25), setup (run r38) and hold, with a 10 ps margin, are repaired once more on that route, and the changed nets are routed incrementally. Hold repair does not break setup where the estimate shows it. On r23's layout, hold at FF came out up to 20 ps worse once extracted on 100 endpoints outside the feedthrough that met it at global route, and the feedthrough inputs, which were then clocked late, missed by up to 31 ps. Those figures set the margin. The kit's delay cells (HB1xp67 to HB4xp67) are allowed for hold, although the platform bars every ``*xp*`` cell, because buffers alone crowded the west feedthrough strip beyond what global routing could route. The resizer would update the global route of every net that it changes on one thread, so the block is routed globally again as a whole after the repairs, and the detailed route follows those guides.
 
 Swaps on the routed block
 -------------------------

@@ -490,3 +490,14 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 
      - stopped
      - ``r35_reset_change.rst``
+   * - r38
+     - 4a56878, from r35's placement
+     - global route, 8 threads; SRAM clock branches, every macro 76.1 to 94.0 ps ahead of the mean at SS; the final route ended normally, with the register-file bypass at -71.2 ps after the hold cells were legalized
+     - -71.2 (global route, ``regfile_bypass``; +24.5 at the clock tree)
+     - -1043.5
+     - +10.2 (global route)
+     - 0
+     - 
+     - 27,358 (global route)
+     - clock tree 26 min, global route 40 min
+     - ``r38_sram_clock_branches.rst``

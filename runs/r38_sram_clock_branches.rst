@@ -76,3 +76,19 @@ Trial r38 ran the clock-tree and global-route stages of 4a56878 from r35's place
    * - hold cells at the stage (input, scan, SRAM, register)
      - 3,953, 1,947, 844, 3,869
      - 3,935, 1,847, 0, 1,553
+
+Global route of r38
+-------------------
+
+The stage ran its usual passes, and every global route ended with zero overflow. No macro input took a hold cell. The final route took 5 min 4 s, and its incremental pass after the last repairs ended at once, where r35's ran for 162 minutes.
+
+.. code-block:: text
+
+   hold cells: port_input 3952 port_output 0 scan 2108 sram 0 register 2701
+   Total          5421684       1335478           24.63%             0 /  0 /  0
+   [INFO RSZ-0038] Inserted 97 buffers in 73 nets.       (slew, on the final route)
+   [INFO RSZ-0032] Inserted 5 hold buffers.              (worst hold -3.9 to +10.2 ps)
+   regfile_bypass        -71.2       -152.5        6  u_engine.u_sequencer.write_addr[6]$_SDFFCE_PP0P_/QN -> u_engine.u_vectoring.input_y[14]$_DFF_P_/D
+   clk                   -63.9      -1043.5       36
+
+Setup had met after the hold passes on the first route's parasitics (``No setup violations found``). Legalizing the 1,426 new hold cells then moved cells by up to 37.6 um, and on the final route the bypass compare of the sequencer's write address missed by 71.2 ps, through four buffers of long wires (99, 96, 43 and 108 ps at SS) and a BUFx2 driving 28.8 fF at 143 ps of slew. The stage repaired only slew and hold on that route. Commit 36a32e3 repairs setup there as well, ahead of the last hold pass.

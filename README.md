@@ -2,7 +2,7 @@
 
 Tomball-SND is the uplink sounding separator and steering-angle compressor of a Wi-Fi 7 access point, built as one ASAP7 hard macro at 1.0 GHz. It takes the FFT's stream of one 80 MHz segment, separates eight spatial streams by accumulating the P-matrix inversion for every fourth tone in four 256x256 SRAMs, runs a Givens engine of one vectoring and two rotation CORDIC pipelines over each user's 4x2 channel block, and streams one 64-bit word of 802.11be MU codebook angles per user-tone to the MAC through a 1024-word FIFO of four 256x64 SRAMs. A 512-bit receive sample bus passes through with exactly two register stages. Software sets the stream-to-user map and starts a sounding over APB at 100 MHz.
 
-The design is not signed off. The RTL changed after run r32: since commits b4c2632 and 4f99bc5, no port takes a beat in the first cycle of a core reset, CORE_RESET is set once for each core reset, DONE, ERROR and DROPPED updates survive a core reset and closely spaced events, and an APB transfer that waits out an APB reset gets its response. Run r35, `make signoff` in a fresh clone of commit 53d66e2 with an empty build folder, is the first layout of that RTL. It met setup and hold through the clock tree, but the incremental global route after the last repairs did not end (`runs/r35_reset_change.rst`), so the changed RTL has no routed database and no sign-off result. The figures below are those of run r32 at commit a590f33, from the RTL before the change. Run r32 is `make signoff` in a fresh clone of commit a590f33 with an empty build folder, one detailed route and no stage carried over, and took 4 h 47 min to the end of sign-off. Setup passes in both modes at SS, TT and FF, and so do data and clock slew, capacitance, port skew, DRC, LVS, IR drop, the record, the RTL-to-netlist register check and the project's own checks (scan shift, four-state reset, feedthrough, Vt mix). Sign-off ends SIGNOFF FAIL with 27 checks passed, on hold at one scan input (7.8 ps short at FF, a bare wire from the channel store to the east feedthrough strip) and on the pending slew row that r32 closed. Commit a0c65e3 repairs hold once more on the final global route, which took worst hold there from -5.4 to +10.1 ps in run r33. It has not been routed. `signoff/pending` lists the open miss with its figure.
+The design is not signed off. The RTL changed after run r32: since commits b4c2632 and 4f99bc5, no port takes a beat in the first cycle of a core reset, CORE_RESET is set once for each core reset, DONE, ERROR and DROPPED updates survive a core reset and closely spaced events, and an APB transfer that waits out an APB reset gets its response. Run r35, `make signoff` in a fresh clone of commit 53d66e2 with an empty build folder, is the first layout of that RTL. Its global route after the last repairs did not end, because five SRAMs had been clocked from one upper-level tree net, whose wire repair clocked the FIFO macros about 90 ps after the registers, and their inputs then took about 1,100 hold cells in the 12 um channel between two FIFO macros (`runs/r38_sram_clock_branches.rst`). Since commit 4a56878 each SRAM has a clock branch of its own, and since 36a32e3 setup is repaired once more on the final global route. Run r39, `make signoff` from an empty build folder with both, is running, so the changed RTL has no routed database and no sign-off result yet. The figures below are those of run r32 at commit a590f33, from the RTL before the change. Run r32 is `make signoff` in a fresh clone of commit a590f33 with an empty build folder, one detailed route and no stage carried over, and took 4 h 47 min to the end of sign-off. Setup passes in both modes at SS, TT and FF, and so do data and clock slew, capacitance, port skew, DRC, LVS, IR drop, the record, the RTL-to-netlist register check and the project's own checks (scan shift, four-state reset, feedthrough, Vt mix). Sign-off ends SIGNOFF FAIL with 27 checks passed, on hold at one scan input (7.8 ps short at FF, a bare wire from the channel store to the east feedthrough strip) and on the pending slew row that r32 closed. Commit a0c65e3 repairs hold once more on the final global route, which took worst hold there from -5.4 to +10.1 ps in run r33. It has not been routed. `signoff/pending` lists the open miss with its figure.
 
 ![Routed layout of run r32, cells coloured by unit](runs/r32_final.png)
 
@@ -40,7 +40,7 @@ Timing figures rest on the abstract fakeram timing views, so paths through the m
 
 ## Open
 
-- Layout of the changed RTL: run r35 at commit 53d66e2 stopped in global route, where the incremental route after the last slew and hold repairs ran for hours in FastRoute's maze router. Without the last hold repair (trial r36) it ended after 48 minutes but left setup at -146.1 ps, hold at -38.2 ps and 105 slew pins, and a full route in its place (trial r37) was still running after more than 25 minutes, where the full routes before it took under nine, so the route after the last repairs is what fails on this database. Its clock tree met setup (+19.5 ps) and hold (+13.4 ps) with the register-file groups positive. The table holds no figure of the changed RTL.
+- Layout of the changed RTL: run r35 at commit 53d66e2 stopped in global route, where the route after the last repairs did not converge in the crowded channel between two FIFO macros. Trial r38 at 4a56878, with a clock branch for each SRAM, routed globally with no overflow and no hold cell on a macro input, but missed setup by 71.2 ps on the register-file bypass after the hold cells were legalized, which 36a32e3 repairs on the final route. The table holds no figure of the changed RTL.
 - Hold (run r32): one scan input misses, 4.8 ps at SS, 4.9 ps at TT and 7.8 ps at FF in both modes, and a second one by 0.07 ps at FF. The path is a bare wire from `u_store.write_word[3][18]` to the scan input of the output register `u_feedthrough.out_data[201]`, which is clocked 50 ps later at FF. It met the scan pass's 15 ps at the first global route and missed by 5.4 ps on the final one, and the hold swaps on the routed block find no cell on it to slow. Commit a0c65e3 repairs hold once more on the final global route, which took 6 cells and left worst hold at +10.1 ps there (run r33, `runs/r32_clean_run.rst`). Not yet routed.
 - Setup at global route: one endpoint, `u_store.write_word[2][46]`, reads -56.9 ps at global route, because its launch register sits 161 ps later in the gated tree than its capture register and the path carries four delay cells for the hold of other start points. The swaps take it to +10.0 ps on the routed block (runs r28 and r32).
 - Three mutants survive the bench on the changed RTL (sign-off draw at 53d66e2 under `.ci/run`: 28 of 30 and 19 of 20 caught): an inverted clock into one register-file entry's clock gate, a read address that changes in idle cycles, and a redundant term of the start grant (`~reset_flag` stuck at 1). `make survivors` proves each equivalent to the RTL in functional mode by k-induction (`tests/formal/`, `doc/verification.rst`), so no test of the specification can catch them.
