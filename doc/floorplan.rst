@@ -140,7 +140,7 @@ The builder can cluster registers from both sides of a macro into one leaf, whos
 
 The builder leaves the ungated registers about 100 ps ahead of the gated branches. Each leaf net more than 15 ps below the registers' mean arrival at SS therefore gets delay buffers ahead of its driver, one for about every 30 ps, and each leaf more than 30 ps above the mean moves its driver up one level, until every leaf is within those limits or six rounds have passed. A leaf driver moved up to a clock gate loads the gate, and every gate is an ICGx1 from synthesis, which the repair commands leave alone. After this balancing, each gate is therefore sized from ICGx1 up to ICGx5 until its output slew at SS is at most 60 ps, and the leaves are balanced again. Without that step a register-file entry's gate drove eight buffers at 400 ps of slew, and the leaves ranged from 455 to 649 ps. With it they range from 465 to 510 ps.
 
-The macros hold their inputs for 50 ps and launch their read data 218 ps after the clock, so they are clocked 80 ps (SS) ahead of the registers' mean. Each macro gets a clock branch of its own: a tap buffer (BUFx8) beside a driver or buffer of an ungated tree net, and a BUFx4 beside the clock pin. The tap buffer keeps the branch's wire off the tree, and each tree net feeds one branch at most. The tap is the net whose arrival, plus an estimate of the branch, comes nearest to the target, with 0.25 ps for each micron of branch counted against it. The branches are measured and chosen again, with the measured branch delay, until every macro is within 15 ps of the target or four rounds have passed. The stage fails if a macro's lead at SS on the finished tree is more than 40 ps away from 80 ps. Their write data and addresses come straight from registers, so the lead costs no setup that matters. On r35's layout, which hung the macros straight on the nearest tree net, five of them shared one upper-level net, whose wire repair then delayed the registers below it, and the FIFO macros were clocked about 90 ps after the mean. Their inputs then took about 1,100 hold cells in the 12 um channel between two FIFO macros, and global routing did not converge there.
+The macros hold their inputs for 50 ps and launch their read data 218 ps after the clock, so they are clocked 80 ps (SS) ahead of the registers' mean. Each macro gets a clock branch of its own: a tap buffer (BUFx8) beside a driver or buffer of an ungated tree net, and a BUFx4 beside the clock pin. The tap buffer keeps the branch's wire off the tree, and each tree net feeds one branch at most. The tap is the net whose arrival, plus an estimate of the branch, comes nearest to the target, with 0.25 ps for each micron of branch counted against it. The branches are measured and chosen again, with the measured branch delay, until every macro is within 15 ps of the target or four rounds have passed. The stage fails if a macro's lead at SS on the finished tree is more than 40 ps away from 80 ps. The macros' write data and addresses come straight from registers, so the lead costs no setup that matters. On r35's layout, which hung the macros straight on the nearest tree net, five of them shared one upper-level net, whose wire repair then delayed the registers below it, and the FIFO macros were clocked about 90 ps after the mean. Their inputs then took about 1,100 hold cells in the 12 um channel between two FIFO macros, and global routing did not converge there.
 
 Two steps follow, ahead of timing repair. The registers behind each interface are brought near the mean arrival, by delay buffers on the clock of an early register and, for a late one, a move to the input of its leaf buffer or, behind a clock gate, a move of the gate's clock up one level. A register fed from an input port is held between 25 and 5 ps ahead of the mean at SS, and every other port register between 15 ps ahead and 25 ps behind it. An input's hold check sets its minimum delay of 0 against the register's clock, late-derated by 5%, so a register at the mean needs about 60 ps of data delay at SS and 40 ps at FF, and on r24's layout 4,762 of the 11,467 hold cells sat on input-port paths. Clocked early, the input registers need less of it, and their setup budget of 550 ps (feedthrough) or 400 ps (sounding) leaves the room. Leaves whose registers are all input registers are balanced to the same early window. The scan inputs and outputs of chains 0 to 14 and the core reset are timed on ``clk`` in functional mode as well, so the first and last flop of each such chain and the first stage of the core reset synchronizer count as port registers too. A clock gate whose enable comes from a port is not itself a port register, although its enable is a timing endpoint; its registers are. The budgets count from that mean and the port registers must stay within 50 ps of it. The scan chains are then restitched: each chain keeps its flops, now in runs that share one leaf clock net, so that chain neighbours see almost no skew and their shift paths need few hold buffers. The constraints are read again after these steps, so the port budgets count from the final tree's mean arrival.
 
