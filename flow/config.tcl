@@ -146,6 +146,10 @@ set route_hold_margin 25
 set route_scan_hold_margin 15
 # the last pass, on the final global route, where the estimate is within about 5 ps of extraction
 set route_final_hold_margin 10
+# The scan inputs of chains 0 to 14 reach their first flop by a bare wire, whose hold moved by up to
+# 16 ps from the final global route to extraction in run r39; that pass holds their minimum input
+# delay this much early
+set route_scan_port_hold_extra 20
 set min_clock_layer M4
 # capacity held back per layer in global routing: more on M2 and M3, which carry the pin access
 set layer_adjustment {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25}

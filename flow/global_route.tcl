@@ -87,8 +87,20 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+# In run r39 two scan inputs met this pass's margin here and missed by 6.1 and 2.9 ps at SS once
+# extracted, on bare wires to flops that sat 38 ps after the reference register, where no later swap
+# can help. Their minimum input delay is therefore held early for this pass, and the constraints are
+# read again after it.
+set scan_core_in {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend scan_core_in [get_ports "scan_in\[$chain\]"]
+}
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$route_scan_port_hold_extra}] $scan_core_in
 repair_timing -hold -hold_margin $route_final_hold_margin -setup_margin $route_setup_margin \
   -max_buffer_percent $hold_buffer_percent
+read_sdc $sdc_func
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $route_dir/congestion_slew.rpt
 check_placement -verbose
