@@ -92,3 +92,27 @@ The stage ran its usual passes, and every global route ended with zero overflow.
    clk                   -63.9      -1043.5       36
 
 Setup had met after the hold passes on the first route's parasitics (``No setup violations found``). Legalizing the 1,426 new hold cells then moved cells by up to 37.6 um, and on the final route the bypass compare of the sequencer's write address missed by 71.2 ps, through four buffers of long wires (99, 96, 43 and 108 ps at SS) and a BUFx2 driving 28.8 fF at 143 ps of slew. The stage repaired only slew and hold on that route. Commit 36a32e3 repairs setup there as well, ahead of the last hold pass.
+
+Run r39
+-------
+
+Run r39 is ``make signoff`` in a fresh clone with an empty build folder, started at 4a56878 with 8 threads (12 for the detailed route, 14 sign-off jobs). Its global-route stage was stopped once it had matched r38 and was started again at 36a32e3, which adds the setup repair on the final route. Only the global-route script changed, so the stages before it stand as built at 4a56878, and every stage from global route on ran at 36a32e3. The record figures of the bench and of synthesis were renewed at f9984a7, which changes no input of the flow.
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 59 endpoints with setup violations.          (final route, -71.187 ps)
+       final |       0 |      20 |        0 |      0 |     0 |    +0.0% |   23.279 | ...
+   clk                    23.3          0.0        0   regfile_bypass 25.2   regfile_read 73.3   regfile_write 322.4
+   hold: worst 10.2 ps, total 0.0 ps
+   electrical: 0 slew, 0 capacitance, 0 fanout violations
+   [INFO DRT-0199]   Number of violations = 17850.   (then 1882, 1044, 20, 1, 1, 0)
+
+The setup repair on the final route resized 20 cells (16 of them to SLVT) and took the 59 endpoints from -71.2 ps to +23.3 ps. The detailed route converged in its seventh pass with no violation, in 2 h 28 min at a peak of 38.5 GB. On the extracted wires the swap stage then changed 12 cells (2 to RVT for hold, 9 to SLVT for setup, 1 for slew):
+
+.. code-block:: text
+
+   eco_swap: SS setup 10.1 ps (u_engine.u_vectoring.input_y[14]$_DFF_P_/D), hold -6.2 ps (u_ingest.state_filling$_SDFF_PN0_/SI)
+   eco_swap: TT setup 197.6 ps (u_feedthrough.stage1_data[213]$_DFF_P_/D), hold 3.4 ps (u_ingest.state_filling$_SDFF_PN0_/SI)
+   eco_swap: FF setup 255.6 ps (u_feedthrough.stage1_data[213]$_DFF_P_/D), hold 5.1 ps (u_engine.u_regfile.entry_data[549]$_DFF_P_/SI)
+
+The remaining hold misses are scan inputs in functional mode at SS, where the port ``scan_in[7]`` reaches the first flop of its chain, ``u_ingest.state_filling``, by a bare wire (-6.1 ps), and ``scan_in[6]`` reaches ``u_ingest.kept_data[76]`` (-2.9 ps). Their minimum input delay of 0 counts from the mean clock arrival, which the extracted wires put at 419.1 ps at SS against 496.6 ps at global route. The capture flop sits 38.4 ps after it, where the port registers lay within 29.6 ps of the mean at global route, so hold repair saw these paths met with its margin and gave them no cell. The swaps find no cell on a bare wire to slow. The fix that follows is a larger hold margin for the scan inputs' port paths, or a hold cell at each scan input, ahead of the detailed route.
