@@ -152,7 +152,8 @@ proc restitch_by_clock {list_file} {
     }
     set chain [safe_end $chain]
     set clock [expr {$index < $scan_chains_core ? "clk" : "pclk"}]
-    set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+    # the chain starts where its old head did, behind the port's input buffer
+    set previous [[[lindex [dict get $chains $index] 0] findITerm SI] getNet]
     set position 0
     foreach flop $chain {
       set scan_input [$flop findITerm SI]
