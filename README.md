@@ -2,9 +2,9 @@
 
 Tomball-SND is the uplink sounding separator and steering-angle compressor of a Wi-Fi 7 access point, built as one ASAP7 hard macro at 1.0 GHz. It takes the FFT's stream of one 80 MHz segment, separates eight spatial streams by accumulating the P-matrix inversion for every fourth tone in four 256x256 SRAMs, runs a Givens engine of one vectoring and two rotation CORDIC pipelines over each user's 4x2 channel block, and streams one 64-bit word of 802.11be MU codebook angles per user-tone to the MAC through a 1024-word FIFO of four 256x64 SRAMs. A 512-bit receive sample bus passes through with exactly two register stages. Software sets the stream-to-user map and starts a sounding over APB at 100 MHz.
 
-The design is not signed off. The RTL changed after run r32: since commits b4c2632 and 4f99bc5, no port takes a beat in the first cycle of a core reset, CORE_RESET is set once for each core reset, DONE, ERROR and DROPPED updates survive a core reset and closely spaced events, and an APB transfer that waits out an APB reset gets its response. Run r35, `make signoff` in a fresh clone of commit 53d66e2 with an empty build folder, is the first layout of that RTL. Its global route after the last repairs did not end, because five SRAMs had been clocked from one upper-level tree net, whose wire repair clocked the FIFO macros about 90 ps after the registers, and their inputs then took about 1,100 hold cells in the 12 um channel between two FIFO macros (`runs/r38_sram_clock_branches.rst`). Since commit 4a56878 each SRAM has a clock branch of its own, and since 36a32e3 setup is repaired once more on the final global route. Run r39, `make signoff` from an empty build folder with both, is running, so the changed RTL has no routed database and no sign-off result yet. The figures below are those of run r32 at commit a590f33, from the RTL before the change. Run r32 is `make signoff` in a fresh clone of commit a590f33 with an empty build folder, one detailed route and no stage carried over, and took 4 h 47 min to the end of sign-off. Setup passes in both modes at SS, TT and FF, and so do data and clock slew, capacitance, port skew, DRC, LVS, IR drop, the record, the RTL-to-netlist register check and the project's own checks (scan shift, four-state reset, feedthrough, Vt mix). Sign-off ends SIGNOFF FAIL with 27 checks passed, on hold at one scan input (7.8 ps short at FF, a bare wire from the channel store to the east feedthrough strip) and on the pending slew row that r32 closed. Commit a0c65e3 repairs hold once more on the final global route, which took worst hold there from -5.4 to +10.1 ps in run r33. It has not been routed. `signoff/pending` lists the open miss with its figure.
+The design is not signed off. The RTL changed after run r32: since commits b4c2632 and 4f99bc5, no port takes a beat in the first cycle of a core reset, CORE_RESET is set once for each core reset, DONE, ERROR and DROPPED updates survive a core reset and closely spaced events, and an APB transfer that waits out an APB reset gets its response. Run r39 is the first routed layout of that RTL: `make signoff` in a fresh clone with an empty build folder, whose global-route stage ran at commit 36a32e3 and every stage before it at 4a56878, with the same content (`runs/r38_sram_clock_branches.rst`). Its first attempt, run r35, did not finish global routing, because five SRAMs had been clocked from one upper-level tree net and the FIFO macros' inputs took about 1,100 hold cells in the channel between two of them. Since 4a56878 each SRAM has a clock branch of its own. Sign-off of r39 ends SIGNOFF FAIL with 26 checks passed. Hold at SS misses at two scan inputs in both modes, by 6.1 ps (`scan_in[7]`) and 2.9 ps (`scan_in[6]`), and four scan inputs reach their chain's first flop with no buffer, because the restitch of the chains after the clock tree started each chain on the port net, not behind the port's input buffer. Commit 43fb922 mends the restitch and c9ee865 gives these paths more hold margin on the final global route; neither has been routed. The clock-pin slew at TT reaches 93.7 ps, against 60, on 10 pins of the FIFO (`u_feedback.write_index[8]`). The record check fails on the excepted endpoints, 204 where 192 were recorded before the change added crossings. `signoff/pending` lists every miss with its figure.
 
-![Routed layout of run r32, cells coloured by unit](runs/r32_final.png)
+![Routed layout of run r39, cells coloured by unit](runs/r39_final.png)
 
 RTL freeze: commit 8ce0e8e. Two changes followed it, with their reasons in the commits: the channel store registers its sums ahead of the SRAM write (7094277), because the write data missed setup by 48 ps at global route (run r06), and reset entry and the clock crossings were mended (b4c2632, 4f99bc5), because five cases at the ports broke the interface document (bench runs `feedthrough`, `resets`, `crossings`, `dropped` and `apb`, which fail on the RTL before the change). The outline that 52% utilization of the synthesized scan netlist gives at 1.3 to 1 is a core of 252.720 x 194.400 um and a die of 257.040 x 198.720 um (51,079 um2), which the limits hold as a goal. The flow holds that outline fixed. Later RTL changes need a reason from a report, a review or a failing test, written in the commit.
 
