@@ -211,6 +211,10 @@ set port_delay_cell BUFx4_ASAP7_75t_L
 # Delay per buffer (ps, SS) that sets how many go on an early register's clock. The leaf balance
 # counts 30 for the same cell, and at 20 the alignment of run r27 left 626 registers late.
 set port_delay_step 30.0
+# A late register moves up to its leaf buffer's input net only where that net's driver lies within
+# this distance (um). In run r39 registers of the FIFO moved onto a net driven from 149 um away,
+# whose far end had 93.7 ps of clock slew at TT once extracted, against a limit of 60.
+set port_raise_reach 30
 # margins in ps: hold at FF covers the extracted wires that placement estimates miss
 set setup_margin 20
 set hold_margin 15

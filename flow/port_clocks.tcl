@@ -76,8 +76,9 @@ proc clock_arrival {pin} {
 set ::port_clock_nets {}
 
 proc align_port_registers {early_limit late_limit input_window rounds delay_cell estimate prefix} {
-  global port_delay_step
+  global port_delay_step port_raise_reach
   set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set inserted 0
   set raised 0
   set input_names [input_register_names]
@@ -145,6 +146,10 @@ proc align_port_registers {early_limit late_limit input_window rounds delay_cell
           # the arrival at the leaf buffer's input is the register's once it moves there
           set buffer_input [get_pins [[$driver getInst] getName]/A]
           if {[clock_arrival $buffer_input] < [lindex [dict get $windows [get_full_name $pin]] 0]} continue
+          lassign [[$iterm getInst] getLocation] register_x register_y
+          lassign [[$parent_driver getInst] getLocation] parent_x parent_y
+          set reach [expr {double(abs($register_x - $parent_x) + abs($register_y - $parent_y)) / $dbu}]
+          if {$reach > $port_raise_reach} continue
           lappend ::port_clock_nets [$iterm getNet] $parent
           $iterm disconnect
           $iterm connect $parent
