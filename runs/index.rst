@@ -501,3 +501,14 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 27,358 (global route)
      - clock tree 26 min, global route 40 min
      - ``r38_sram_clock_branches.rst``
+   * - r39
+     - 4a56878 to the clock tree, 36a32e3 from global route (stopped once at 4a56878 when it matched r38, then started again), record figures of f9984a7's bench and synthesis
+     - sign-off, from an empty build folder; SIGNOFF FAIL with 26 checks passed: hold at two scan inputs, four scan inputs without a port buffer, clock-pin slew at TT on 10 FIFO registers, and the excepted-endpoint record
+     - +10.1 (sign-off, SS); +23.3 at global route
+     - 0.0
+     - -6.1 (sign-off, SS, ``scan_in[7]``); +2.5 at TT, +5.1 at FF
+     - 0
+     - 0 (router), 0 (deck)
+     - 13,202 cells and 13,981 macros, 55.7%
+     - about 4 h 55 min of stage time, detailed route 2 h 28 min at 38.5 GB
+     - ``r38_sram_clock_branches.rst``

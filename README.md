@@ -10,40 +10,42 @@ RTL freeze: commit 8ce0e8e. Two changes followed it, with their reasons in the c
 
 ## Targets and measured results
 
-Figures come from run r32, `make signoff` at commit a590f33, of the RTL before the reset and crossing change (see above), unless a row names another run.
+Figures come from run r39, `make signoff` from an empty build folder of the changed RTL, whose stages up to the clock tree ran at commit 4a56878 and the rest at 36a32e3 (see above), unless a row names another run.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, setup WNS >= 0 | +10.0 ps at SS, +142.6 ps at TT, +212.1 ps at FF (sign-off, extracted, functional mode), after 17 SLVT swaps; shift mode +447.4 ps at SS | r32, a590f33 |
-| hold at SS and FF | >= 0 | -4.8 ps at SS, -4.9 ps at TT, -7.8 ps at FF on one scan input, in both modes: **fails**; a second scan input misses by 0.07 ps at FF, and every other endpoint meets hold, after 10 RVT swaps | r32, a590f33 |
-| register-file read with bypass, SS | one cycle | setup: read +18.1 ps, bypass +73.7 ps, write +258.7 ps; hold +40.5, +132.3, +56.8 ps (`scripts/timing_report.tcl` on sign-off's parasitics) | r32, a590f33 |
-| register-file read with bypass, FF | one cycle | setup: read +426.5 ps, bypass +451.1 ps, write +591.7 ps; hold +13.6, +51.9, +22.2 ps | r32, a590f33 |
-| port registers near the mean clock arrival | 50 ps at every corner | 40.3 ps at SS, 29.8 ps at TT, 23.8 ps at FF | r32, a590f33 |
-| clock-pin slew | 60 ps (sign-off, TT) | 53.7 ps | r32, a590f33 |
-| data slew and capacitance | 320 ps, Liberty capacitance | no pin over at SS, TT or FF in either mode (worst 286.4 ps at SS); capacitance worst 16.4 fF of 23.0 | r32, a590f33 |
-| sounding time, four Nc = 2 users back to back | at most 42,000 cycles | 40,156 cycles | bench run `workload`, r32, a590f33 |
-| feedthrough latency | exactly two cycles | two cycles in every cycle of bench run `feedthrough`; 513 bits, two registers each, in the routed netlist (`scripts/check_feedthrough.py`) | bench and netlist, r32, a590f33 |
-| utilization at floorplan | 52% | 52.2% with the synthesis that keeps every register, 56.3% routed (sign-off) | r20, r32 |
-| outline | about 1.3 to 1, at most 51,080 um2 | die 257.040 x 198.720 um, 51,079 um2 | r32, a590f33 |
-| cells | about 90,000 planned (`doc/specification.rst`, Size) | 89,757 after synthesis, 105,564 placed after the swaps (fillers aside) | r32, a590f33 |
-| SLVT share | at most 32% of cells | 0.0% of cells, 51 of 105,564 (`scripts/check_vt.py`) | r32, a590f33 |
-| static IR drop | at most 3% per rail | 1.77% (12.4 mV) on VDD, 1.72% on VSS, fed over the M9 pin shapes; an estimate, since the macros' 5 and 2 mW are assumed | r32, a590f33 |
-| power | | 64.2 mW on the workload, 50.6 mW of it the assumed macro power; an estimate | r32, a590f33 |
-| DRC, LVS, routing | clean | DRC 0 (stock-block rules aside), LVS pass, 0 router violations | r32, a590f33 |
-| scan | 16 chains, full scan | 16 chains of 10,694 flops shift in the final netlist (`scripts/scan_shift.sh`) | r32, a590f33 |
-| coverage | 90% of lines and branches | 100% of lines and branches | r32, a590f33 |
-| mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20; both survivors proved equivalent (`make survivors`) | r32, a590f33 |
-| equivalence, structure, crossings, gate simulation | pass | pass on the final database (gate simulation 20 of 20 runs) | r32, a590f33 |
-| build time | | 4 h 47 min from an empty build folder to the end of sign-off, with one detailed route of 2 h 33 min at a peak of 39.8 GB | r32, a590f33 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, setup WNS >= 0 | +10.1 ps at SS, +197.4 ps at TT, +255.9 ps at FF (sign-off, extracted, functional mode), after 9 SLVT swaps; shift mode +468.6 ps at SS | r39, 36a32e3 |
+| hold at SS and FF | >= 0 | -6.1 ps at SS on `scan_in[7]` and -2.9 ps on `scan_in[6]`, in both modes: **fails**; +2.5 ps at TT and +5.1 ps at FF, and every other endpoint meets hold | r39, 36a32e3 |
+| register-file read with bypass, SS | one cycle | setup: read +73.2 ps, bypass +10.1 ps, write +345.4 ps; hold +46.0, +85.2, +88.5 ps (`scripts/timing_report.tcl` on sign-off's parasitics) | r39, 36a32e3 |
+| register-file read with bypass, FF | one cycle | setup: read +433.5 ps, bypass +334.5 ps, write +628.7 ps; hold +22.2, +28.7, +40.9 ps | r39, 36a32e3 |
+| port registers near the mean clock arrival | 50 ps at every corner | 45.5 ps at SS, 29.4 ps at TT, 23.4 ps at FF | r39, 36a32e3 |
+| clock-pin slew | 60 ps (sign-off, TT) | 93.7 ps on 10 pins of the FIFO (`u_feedback.write_index[8]`): **fails** | r39, 36a32e3 |
+| data slew and capacitance | 320 ps, Liberty capacitance | no pin over at SS, TT or FF in either mode (worst 287.3 ps at SS); capacitance worst 16.5 fF of 23.0 | r39, 36a32e3 |
+| port buffers | a buffer at every port | `scan_in[4]` to `scan_in[7]` reach a flop with no buffer: **fails** | r39, 36a32e3 |
+| sounding time, four Nc = 2 users back to back | at most 42,000 cycles | 40,157 cycles | bench run `workload`, r39, 36a32e3 |
+| feedthrough latency | exactly two cycles | two cycles in every cycle of bench run `feedthrough`; 513 bits, two registers each, in the routed netlist (`scripts/check_feedthrough.py`) | bench and netlist, r39, 36a32e3 |
+| utilization at floorplan | 52% | 52.2% with the synthesis that keeps every register (r20), 55.7% routed (sign-off) | r20, r39 |
+| outline | about 1.3 to 1, at most 51,080 um2 | die 257.040 x 198.720 um, 51,079 um2 | r39, 36a32e3 |
+| cells | about 90,000 planned (`doc/specification.rst`, Size) | 89,761 after synthesis, 101,950 placed after the swaps (fillers aside) | r39, 36a32e3 |
+| SLVT share | at most 32% of cells | 0.0% of cells, 47 of 101,950 (`scripts/check_vt.py`) | r39, 36a32e3 |
+| static IR drop | at most 3% per rail | 1.74% (12.2 mV) on VDD, 1.62% on VSS, fed over the M9 pin shapes; an estimate, since the macros' 5 and 2 mW are assumed | r39, 36a32e3 |
+| power | | 64.5 mW on the workload, 50.6 mW of it the assumed macro power; an estimate | r39, 36a32e3 |
+| DRC, LVS, routing | clean | DRC 0 (stock-block rules aside), LVS pass, 0 router violations | r39, 36a32e3 |
+| scan | 16 chains, full scan | 16 chains of 10,719 flops shift in the final netlist (`scripts/scan_shift.sh`) | r39, 36a32e3 |
+| coverage | 90% of lines and branches | 100% of lines and branches | r39, 36a32e3 |
+| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20; the three survivors proved equivalent (`make survivors`) | r39, 36a32e3 |
+| equivalence, structure, crossings, gate simulation | pass | pass on the final database (gate simulation 22 of 22 runs) | r39, 36a32e3 |
+| record | figures within 2% of `runs/signoff.csv` | fails on the excepted endpoints, 204 against 192 recorded before the change | r39, 36a32e3 |
+| build time | | about 4 h 55 min of stage time from an empty build folder to the end of sign-off, with one detailed route of 2 h 28 min at a peak of 38.5 GB | r39, 36a32e3 |
 
-Timing figures rest on the abstract fakeram timing views, so paths through the macros are estimates. `runs/index.rst` lists every run, `runs/r32_clean_run.rst` gives each stage's wall time and memory, and `signoff/pending` lists every open item with its figure.
+Timing figures rest on the abstract fakeram timing views, so paths through the macros are estimates. `runs/index.rst` lists every run, `runs/r38_sram_clock_branches.rst` records runs r38 and r39, and `signoff/pending` lists every open item with its figure.
 
 ## Open
 
-- Layout of the changed RTL: run r35 at commit 53d66e2 stopped in global route, where the route after the last repairs did not converge in the crowded channel between two FIFO macros. Trial r38 at 4a56878, with a clock branch for each SRAM, routed globally with no overflow and no hold cell on a macro input, but missed setup by 71.2 ps on the register-file bypass after the hold cells were legalized, which 36a32e3 repairs on the final route. The table holds no figure of the changed RTL.
-- Hold (run r32): one scan input misses, 4.8 ps at SS, 4.9 ps at TT and 7.8 ps at FF in both modes, and a second one by 0.07 ps at FF. The path is a bare wire from `u_store.write_word[3][18]` to the scan input of the output register `u_feedthrough.out_data[201]`, which is clocked 50 ps later at FF. It met the scan pass's 15 ps at the first global route and missed by 5.4 ps on the final one, and the hold swaps on the routed block find no cell on it to slow. Commit a0c65e3 repairs hold once more on the final global route, which took 6 cells and left worst hold at +10.1 ps there (run r33, `runs/r32_clean_run.rst`). Not yet routed.
-- Setup at global route: one endpoint, `u_store.write_word[2][46]`, reads -56.9 ps at global route, because its launch register sits 161 ps later in the gated tree than its capture register and the path carries four delay cells for the hold of other start points. The swaps take it to +10.0 ps on the routed block (runs r28 and r32).
-- Three mutants survive the bench on the changed RTL (sign-off draw at 53d66e2 under `.ci/run`: 28 of 30 and 19 of 20 caught): an inverted clock into one register-file entry's clock gate, a read address that changes in idle cycles, and a redundant term of the start grant (`~reset_flag` stuck at 1). `make survivors` proves each equivalent to the RTL in functional mode by k-induction (`tests/formal/`, `doc/verification.rst`), so no test of the specification can catch them.
+- Hold and port buffers at the scan inputs (run r39): `scan_in[7]` and `scan_in[6]` miss hold at SS by 6.1 and 2.9 ps in both modes, and `scan_in[4]` to `scan_in[7]` reach their chain's first flop with no buffer. The restitch of the chains after the clock tree started each chain on the port net, so the ports' input buffers were left unloaded and the first flops hung on the port wires, which hold repair met at global route with its 10 ps margin and which came out 16 ps worse once extracted. Commit 43fb922 starts each chain behind the input buffer, and c9ee865 gives the scan inputs 20 ps more in the last hold pass. Neither has been routed.
+- Clock-pin slew (run r39): 93.7 ps at TT against 60 on 10 FIFO registers. The port-register alignment had moved these late registers up to the input net of their leaf buffer, which is driven by a repair buffer 149 um away. Commit 082b475 moves a register up only where that driver is within 30 um. Not yet routed.
+- Record: the excepted endpoints are 204, against 192 recorded for the RTL before the crossing change. They are renewed from r39's database with `signoff run --only exceptions --record`.
+- Three mutants survive the bench on the changed RTL (sign-off draw of r39: 28 of 30 and 19 of 20 caught): an inverted clock into one register-file entry's clock gate, a read address that changes in idle cycles, and a redundant term of the start grant (`~reset_flag` stuck at 1). `make survivors` proves each equivalent to the RTL in functional mode by k-induction (`tests/formal/`, `doc/verification.rst`), so no test of the specification can catch them.
 - The power and drop figures rest on the macro power that the requirements assume, and are estimates.
 
 ## Building and testing
