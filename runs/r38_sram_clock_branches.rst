@@ -116,3 +116,28 @@ The setup repair on the final route resized 20 cells (16 of them to SLVT) and to
    eco_swap: FF setup 255.6 ps (u_feedthrough.stage1_data[213]$_DFF_P_/D), hold 5.1 ps (u_engine.u_regfile.entry_data[549]$_DFF_P_/SI)
 
 The remaining hold misses are scan inputs in functional mode at SS, where the port ``scan_in[7]`` reaches the first flop of its chain, ``u_ingest.state_filling``, by a bare wire (-6.1 ps), and ``scan_in[6]`` reaches ``u_ingest.kept_data[76]`` (-2.9 ps). Their minimum input delay of 0 counts from the mean clock arrival, which the extracted wires put at 419.1 ps at SS against 496.6 ps at global route. The capture flop sits 38.4 ps after it, where the port registers lay within 29.6 ps of the mean at global route, so hold repair saw these paths met with its margin and gave them no cell. The swaps find no cell on a bare wire to slow. The fix that follows is a larger hold margin for the scan inputs' port paths, or a hold cell at each scan input, ahead of the detailed route.
+
+Sign-off of r39
+---------------
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_in[4], scan_in[5], scan_in[6], scan_in[7]
+   OPEN  slack        34 of 36 items passed
+           fail hold/func/SS: -0.006081 ns (at least 0), scan_in[7] to u_ingest.state_filling$_SDFF_PN0_/SI; 2 of 22963 endpoints miss
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 93.682 ps (at most 60), u_feedback.write_index[8]$_SDFF_PN0_/CLK; 10 of 10719 pins over
+   FAIL  record       15 of 16 items passed
+           fail excepted_endpoints: 204, recorded as 192 (within 0.02)
+   SIGNOFF FAIL tomball_snd (not signed off): 26 passed; failed: clocks, electrical, record; open: slack
+
+Setup passes at every corner in both modes (+10.1 ps at SS, on the register-file bypass), and so do data slew, capacitance, port skew (45.5 ps at SS), DRC, LVS, routing, IR drop (1.74% on VDD), power (64.5 mW), gate simulation, equivalence, crossings and the record of every other figure. The project's own checks pass: four-state reset, scan shift through all 16 chains of the final netlist, feedthrough (513 bits, two registers each) and the Vt mix.
+
+Port buffers and hold at the scan inputs. On r39's databases the port net ``scan_in[7]`` carries both its input buffer ``input10329`` and the first flop's scan input, from the clock-tree stage on, and the input buffer's output net has no load (the RSZ-0104 warnings of one-pin nets at every repair). The restitch of the chains after the tree started each chain on the port net instead of the net of its old head. Where the first flop was then fed through a hold cell, the port check counts that cell as the buffer, and four chains had none. The same bare port wires carry the two hold misses, which met the last hold pass's 10 ps at global route and came out 16 ps worse once extracted. Commit 43fb922 starts each chain on the net of its old head, behind the input buffer, and c9ee865 gives the scan inputs 20 ps more in the last hold pass.
+
+Clock-pin slew. The ten pins over the limit are FIFO registers (``fb_tvalid``, ``fb_tlast``, ``queue_head``, ``entry_valid``, ``write_index[8]``, ``committed[3]``) on the net of ``wire11794``, a BUFx16f that the wire repair of the tree put at (103.6, 176.9) um, 149 um west of ``write_index[8]``. They are port registers, which the alignment after the tree moves from a late leaf up to the leaf buffer's input net. Commit 082b475 makes such a move only where the new net's driver lies within 30 um of the register.
+
+Record. The changed RTL adds crossings, so the excepted endpoints rose from 192 to 204. They are renewed from r39's database with ``signoff run --only exceptions --record``.
+
+Not run: the fixes 43fb922, c9ee865 and 082b475 have not been routed or signed off.
