@@ -124,9 +124,9 @@ Electrical
 Register-file and feedthrough slack
 -----------------------------------
 
-Worst slack in functional mode, from the final database of run r32 (commit a590f33, ``make signoff`` from an empty build folder) and sign-off's extracted parasitics, as ``make own-checks`` times them. ``make handoff`` writes the same table for SS, TT and FF to ``build/tomball_snd/final/handoff/timing/func/summary.txt``, and the worst path of each row to ``timing_SS.txt``, ``timing_TT.txt`` and ``timing_FF.txt`` beside it.
+Worst slack in functional mode, from the final database of run r39 (commits 4a56878 and 36a32e3, ``make signoff`` from an empty build folder) and sign-off's extracted parasitics, as ``make own-checks`` times them. ``make handoff`` writes the same table for SS, TT and FF to ``build/tomball_snd/final/handoff/timing/func/summary.txt``, and the worst path of each row to ``timing_SS.txt``, ``timing_TT.txt`` and ``timing_FF.txt`` beside it.
 
-.. list-table:: Worst slack, run r32, commit a590f33 (ps)
+.. list-table:: Worst slack, run r39 (ps)
    :header-rows: 1
 
    * - group or segment
@@ -135,37 +135,37 @@ Worst slack in functional mode, from the final database of run r32 (commit a590f
      - setup, FF
      - hold, FF
    * - ``regfile_read``
-     - +18.1
-     - +40.5
-     - +426.5
-     - +13.6
-   * - ``regfile_bypass``
-     - +73.7
-     - +132.3
-     - +451.1
-     - +51.9
-   * - ``regfile_write``
-     - +258.7
-     - +56.8
-     - +591.7
+     - +73.2
+     - +46.0
+     - +433.5
      - +22.2
+   * - ``regfile_bypass``
+     - +10.1
+     - +85.2
+     - +334.5
+     - +28.7
+   * - ``regfile_write``
+     - +345.4
+     - +88.5
+     - +628.7
+     - +40.9
    * - ``ft_input``
-     - +10.4
-     - +85.7
-     - +212.1
-     - +33.8
+     - +91.1
+     - +56.1
+     - +255.9
+     - +18.6
    * - ``ft_stages``
-     - +535.5
-     - +58.3
-     - +684.2
-     - +23.7
+     - +356.2
+     - +90.9
+     - +578.7
+     - +50.6
    * - ``ft_output``
-     - +218.4
-     - +97.0
-     - +315.9
-     - +48.5
+     - +227.0
+     - +83.6
+     - +327.4
+     - +36.9
 
-The register file's worst read path runs from the sequencer's read address to a rotation pipeline's input register. The feedthrough's input segment holds the worst setup path at TT and FF (``ft_in_data[127]``), and its paths carry the hold cells that the input's minimum delay of 0 needs at FF. None of these paths passes through an SRAM. In timing, every bit from ``ft_in_*`` to ``ft_out_*`` passes exactly two registers and nothing else reaches ``ft_out_*`` (``scripts/check_feedthrough.py`` on the final netlist of r32, 513 bits), and the bench run ``feedthrough`` checks the two-cycle latency in every cycle on RTL and on the final netlist (sign-off's bench and gate-simulation checks of r32).
+The register file's worst read path runs from the sequencer's read address to the vectoring pipeline's input register, and its worst bypass path, the block's worst setup path at SS, from the sequencer's write address through the bypass compare to the same register. The feedthrough's input segment holds the worst setup path at TT and FF (``ft_in_data[213]``), and its paths carry the hold cells that the input's minimum delay of 0 needs at FF. None of these paths passes through an SRAM. In timing, every bit from ``ft_in_*`` to ``ft_out_*`` passes exactly two registers and nothing else reaches ``ft_out_*`` (``scripts/check_feedthrough.py`` on the final netlist of r39, 513 bits), and the bench run ``feedthrough`` checks the two-cycle latency in every cycle on RTL and on the final netlist (sign-off's bench and gate-simulation checks of r39).
 
 Failures
 --------
