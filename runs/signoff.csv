@@ -3,7 +3,7 @@ tomball_snd,bench_sounding_cycles,40157
 tomball_snd,cell_area_um2,13395.5
 tomball_snd,core_area_um2,49128.8
 tomball_snd,die_area_um2,51079
-tomball_snd,excepted_endpoints,192
+tomball_snd,excepted_endpoints,204
 tomball_snd,exceptions,14
 tomball_snd,hold_slack_ns,0.005321
 tomball_snd,max_delays_ns,1

@@ -44,7 +44,7 @@ Timing figures rest on the abstract fakeram timing views, so paths through the m
 
 - Hold and port buffers at the scan inputs (run r39): `scan_in[7]` and `scan_in[6]` miss hold at SS by 6.1 and 2.9 ps in both modes, and `scan_in[4]` to `scan_in[7]` reach their chain's first flop with no buffer. The restitch of the chains after the clock tree started each chain on the port net, so the ports' input buffers were left unloaded and the first flops hung on the port wires, which hold repair met at global route with its 10 ps margin and which came out 16 ps worse once extracted. Commit 43fb922 starts each chain behind the input buffer, and c9ee865 gives the scan inputs 20 ps more in the last hold pass. Neither has been routed.
 - Clock-pin slew (run r39): 93.7 ps at TT against 60 on 10 FIFO registers. The port-register alignment had moved these late registers up to the input net of their leaf buffer, which is driven by a repair buffer 149 um away. Commit 082b475 moves a register up only where that driver is within 30 um. Not yet routed.
-- Record: the excepted endpoints are 204, against 192 recorded for the RTL before the crossing change. They are renewed from r39's database with `signoff run --only exceptions --record`.
+- Record: r39's record check failed on the excepted endpoints, 204 against 192 recorded for the RTL before the crossing change. `signoff run --only exceptions --record` on r39's database has renewed them in `runs/signoff.csv`, and no full sign-off has compared against the renewed file yet.
 - Three mutants survive the bench on the changed RTL (sign-off draw of r39: 28 of 30 and 19 of 20 caught): an inverted clock into one register-file entry's clock gate, a read address that changes in idle cycles, and a redundant term of the start grant (`~reset_flag` stuck at 1). `make survivors` proves each equivalent to the RTL in functional mode by k-induction (`tests/formal/`, `doc/verification.rst`), so no test of the specification can catch them.
 - The power and drop figures rest on the macro power that the requirements assume, and are estimates.
 
