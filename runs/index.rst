@@ -512,3 +512,14 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 13,202 cells and 13,981 macros, 55.7%
      - about 4 h 55 min of stage time, detailed route 2 h 28 min at 38.5 GB
      - ``r38_sram_clock_branches.rst``
+   * - r40
+     - 082b475, from r39's synthesis (placement again at 6 threads)
+     - global route, 8 threads; the chains start behind the scan ports' input buffers, FIFO registers stay on their own leaf, the scan inputs get 20 ps more in the last hold pass; not routed in detail
+     - +22.9 (global route)
+     - 0.0
+     - +10.5 (global route)
+     - 0
+     - 
+     - 27,418 (global route)
+     - clock tree and global route about 75 min
+     - ``r38_sram_clock_branches.rst``
