@@ -145,4 +145,4 @@ Not run: the fixes 43fb922, c9ee865 and 082b475 have not been routed or signed o
 Trial r40
 ---------
 
-Trial r40 ran placement, the clock tree and global route of 082b475 (with 43fb922 and c9ee865) in another clone from r39's synthesis. On its clock-tree database each scan port net loads only its input buffer, ``u_feedback.write_index[8]`` is clocked from its own leaf buffer 4 um away, and 5 port registers moved up a level where r39 moved 15. The clock tree met setup (+24.5 ps) and hold (+13.6 ps), and global route ended with setup +22.9 ps, every register-file group positive (bypass +21.6 ps), hold +10.5 ps and no slew pin. Not run: its detailed route, extraction and sign-off, so the scan-input hold and the clock-pin slew are not yet measured on these fixes.
+Trial r40 ran placement, the clock tree and global route of 082b475 (with 43fb922 and c9ee865) in another clone from r39's synthesis. On its clock-tree database each scan port net loads only its input buffer, ``u_feedback.write_index[8]`` is clocked from a leaf buffer about 7 um away, and 5 port registers moved up a level where r39 moved 15. The clock tree met setup (+24.5 ps) and hold (+13.6 ps), and global route ended with setup +22.9 ps, every register-file group positive (bypass +21.6 ps), hold +10.5 ps and no slew pin. Not run: its detailed route, extraction and sign-off, so the scan-input hold and the clock-pin slew are not yet measured on these fixes.
