@@ -49,7 +49,7 @@ First review
      - high
      - A core reset shorter than one ``pclk`` period is never seen by the APB side, so a pending start deadlocks.
      - The core holds a reset flag until the APB side acknowledges it, and the APB side then withdraws the pending request.
-     - Bench run ``resets``: ``rst_n`` pulses of one to three ``clk`` cycles with a start pending, then a start that must succeed.
+     - Bench run ``resets``: ``rst_n`` low across one to three ``clk`` edges with a start pending, then a start that must succeed. One and two edges lie below the Interface's minimum width and are kept as a robustness case of the flag.
    * - L3
      - high
      - After an abort or a core reset in mid-symbol, the ingest's beat count stays out of step with the FFT, and every later sounding aborts.
@@ -128,7 +128,7 @@ Review of the reset and crossing change
      - covered by
    * - C1
      - medium
-     - ``rst_n`` low at one ``clk`` edge with a feedthrough beat every cycle. The beat taken in the cycle before the one reset cycle was cleared from stage 1 by the reset, although its output cycle lies outside the reset.
+     - ``rst_n`` low at one ``clk`` edge, below the Interface's minimum width, with a feedthrough beat every cycle. The beat taken in the cycle before the one reset cycle was cleared from stage 1 by the reset, although its output cycle lies outside the reset.
      - The feedthrough valid flops have no reset. ``accept`` is low in every reset cycle, and stage 2 closes when the next cycle is a reset cycle.
      - Bench run ``feedthrough``: a beat every cycle across eight one-cycle core resets; unit bench ``feedthrough``.
    * - C2

@@ -120,7 +120,7 @@ The block's port budgets count from the mean clock arrival at its own registers,
 Resets
 ------
 
-``rst_n`` and ``presetn`` may be asserted and released asynchronously. Each reaches only the first stage of a two-flop synchronizer in its own domain, so the chip needs no reset tree of its own for the block. Both clocks must run while their reset is asserted. The Specification, section Resets, gives what each reset does.
+``rst_n`` and ``presetn`` may be asserted and released asynchronously. Each reaches only the first stage of a two-flop synchronizer in its own domain, so the chip needs no reset tree of its own for the block. Both clocks must run while their reset is asserted. ``rst_n`` must be low across at least three rising edges of ``clk``, and ``presetn`` across at least three rising edges of ``pclk``, as the Interface, section Resets and readiness, states; only then do the FFT and the report builder, which reset with ``rst_n``, agree with the block on the first beat and on a cut report, and does a transfer that meets the end of an APB reset return the values after it. The Specification, section Resets, gives what each reset does.
 
 Supplies and drop
 -----------------

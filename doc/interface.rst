@@ -162,9 +162,9 @@ Budgets are the external delay at each port, counted from the mean clock arrival
 Resets and readiness
 --------------------
 
-``rst_n`` passes through a two-flop synchronizer and one more register, so the core enters and leaves reset three or four ``clk`` edges after ``rst_n`` changes. A low pulse on ``rst_n`` that no rising edge of ``clk`` samples may be missed. The core is out of reset in exactly the cycles in which ``snd_tready`` is high, and ``snd_tready`` is low in every cycle of a core reset, the first included. In the other cycles the block accepts no beat on any port, ``fb_tvalid`` and ``ft_out_valid`` are low, and the feedback FIFO is emptied. The first cycle in which ``snd_tready`` is high is the first cycle after the reset ends, and a beat presented then on ``snd_*`` or ``ft_in_*`` is taken.
+``rst_n`` passes through a two-flop synchronizer and one more register, so the core enters and leaves reset three or four ``clk`` edges after ``rst_n`` changes. ``rst_n`` must be low across at least three rising edges of ``clk``. Two edges are enough when the synchronizer takes its shorter path, and the third covers the edge that it may add. A shorter pulse is outside this interface: the block may miss it, or may enter its reset only after the FFT and the report builder, which reset with ``rst_n`` itself, have left theirs, so that the FFT's first beat or a word of a report cut by the reset crosses a port before the core's reset. The core is out of reset in exactly the cycles in which ``snd_tready`` is high, and ``snd_tready`` is low in every cycle of a core reset, the first included. In the other cycles the block accepts no beat on any port, ``fb_tvalid`` and ``ft_out_valid`` are low, and the feedback FIFO is emptied. The first cycle in which ``snd_tready`` is high is the first cycle after the reset ends, and a beat presented then on ``snd_*`` or ``ft_in_*`` is taken.
 
-``presetn`` passes through a two-flop synchronizer in the ``pclk`` domain. ``apb_pready`` is low while the APB domain is in reset, and every register returns to its reset value.
+``presetn`` passes through a two-flop synchronizer in the ``pclk`` domain. ``presetn`` must be low across at least three rising edges of ``pclk``, for the same reason: two edges are enough on the synchronizer's shorter path, and the third covers the edge that it may add. ``apb_pready`` is low while the APB domain is in reset, and every register returns to its reset value. After a shorter pulse, a transfer whose setup phase falls in the APB domain's one reset cycle may complete with a value from before the reset.
 
 Sounding stream
 ---------------

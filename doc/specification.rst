@@ -205,7 +205,7 @@ The ingest marks the first beat after a core reset, and the beat after every acc
 Resets
 ------
 
-``rst_n`` and ``presetn`` are asynchronous to their clocks. Each passes through a two-flop ``reset_sync`` in its own domain, and the synchronized reset acts synchronously. The core units take their reset from one more register after the synchronizer, and ``snd_tready`` comes from a copy of that register. The stream output valids take the synchronizer's output one cycle ahead, so ``snd_tready``, ``fb_tvalid`` and ``ft_out_valid`` are low in every cycle of a core reset, the first included. The clocks must run during reset, and both resets must be asserted at power-up.
+``rst_n`` and ``presetn`` are asynchronous to their clocks. Each passes through a two-flop ``reset_sync`` in its own domain, and the synchronized reset acts synchronously. The core units take their reset from one more register after the synchronizer, and ``snd_tready`` comes from a copy of that register. The stream output valids take the synchronizer's output one cycle ahead, so ``snd_tready``, ``fb_tvalid`` and ``ft_out_valid`` are low in every cycle of a core reset, the first included. The clocks must run during reset, and both resets must be asserted at power-up. The Interface, section Resets and readiness, gives the shortest low pulse on each reset.
 
 .. list-table::
    :header-rows: 1
@@ -223,9 +223,9 @@ Resets
      - as for ``rst_n`` alone
      - as for ``presetn`` alone, and DROPPED is 0 after both
 
-After its reset the core holds a reset flag until the APB side has acknowledged it through a synchronized handshake, so a core reset of any width is seen by software, once. An acknowledge that arrives during the reset clears the flag when the reset ends, and one still high from an earlier reset holds the flag hidden until it falls. DONE and ERROR cross as four-phase requests, and DROPPED as a mailbox that copies the count reached before a core reset. The core-side flops of these crossings are reset only while both resets are asserted, the APB reset being synchronized into ``clk`` for this, so that an update from before a core reset, or from just after an APB reset, still arrives. The core acts on a start request only after it has seen the request low since its reset ended and its reset flag has been cleared, so a reset of either domain cannot start a sounding.
+After its reset the core holds a reset flag until the APB side has acknowledged it through a synchronized handshake, so software sees every core reset once, however few cycles it lasts. An acknowledge that arrives during the reset clears the flag when the reset ends, and one still high from an earlier reset holds the flag hidden until it falls. DONE and ERROR cross as four-phase requests, and DROPPED as a mailbox that copies the count reached before a core reset. The core-side flops of these crossings are reset only while both resets are asserted, the APB reset being synchronized into ``clk`` for this, so that an update from before a core reset, or from just after an APB reset, still arrives. The core acts on a start request only after it has seen the request low since its reset ended and its reset flag has been cleared, so a reset of either domain cannot start a sounding.
 
-``rst_n`` is also the ARESETn of both streams. The FFT's output and the report builder's input reset with the block, and a report cut by a reset is dropped at both ends.
+``rst_n`` is also the ARESETn of both streams. The FFT's output and the report builder's input reset with the block, and a report cut by a reset is dropped at both ends, when ``rst_n`` is low for at least the shortest pulse that the Interface allows.
 
 Clocks and modes
 ----------------

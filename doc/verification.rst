@@ -28,9 +28,9 @@ Top-level testbench
    * - ``workload``
      - four Nc = 2 users back to back at full rate with ``fb_tready`` high, every word bit for bit, and ``FIGURE sounding_cycles`` from the first beat to the last word; it gives the activity for power
    * - ``resets``
-     - a core reset during ingest and during a stalled drain, short ``rst_n`` pulses with a start pending, an APB reset during a sounding, a beat or access in the first cycle after each reset, and CORE_RESET set once for each long core reset, cleared inside or just after it
+     - a core reset during ingest and during a stalled drain, ``rst_n`` low across one to three ``clk`` edges with a start pending (one and two lie below the Interface's minimum width, kept as a robustness case), an APB reset during a sounding, a beat or access in the first cycle after each reset, and CORE_RESET set once for each long core reset, cleared inside or just after it
    * - ``feedthrough``
-     - random single beats and bursts across resets, and a beat every cycle across one-cycle core resets: two cycles of latency and the data hold, every cycle
+     - random single beats and bursts across resets, and a beat every cycle across one-cycle core resets from ``rst_n`` low across one edge, below the Interface's minimum width: two cycles of latency and the data hold, every cycle
    * - ``backpressure``
      - random ``fb_tready`` and one stall across two soundings, with the FIFO full
    * - ``malformed``
@@ -42,7 +42,7 @@ Top-level testbench
    * - ``faded``
      - psi at 0 and near 90 degrees, with random idle cycles between beats
    * - ``apb``
-     - reset values, read-back, unmapped addresses, W1C, START while pending and during a drain, MAP written while a start is pending, and accesses whose setup phase meets the end of an APB reset
+     - reset values, read-back, unmapped addresses, W1C, START while pending and during a drain, MAP written while a start is pending, and accesses whose setup phase meets the end of an APB reset (``presetn`` low across two to six ``pclk`` edges; two lie below the Interface's minimum width and are kept as a robustness case)
    * - ``dropped``
      - 66,000 beats outside a sounding: DROPPED read while it counts, exact at 17,000 and 50,000 beats, held at 65,535, and 0 after a core reset; during a long core reset it holds the count of beats taken before it
    * - ``crossings``
