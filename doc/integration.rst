@@ -3,7 +3,7 @@ Integration notes
 
 Tomball-SND is placed four times on the chip, once for each 80 MHz segment. Each copy is the same hard macro with the same views, and the copies share nothing but their clocks, resets and supplies.
 
-The figures below are those of run r39 (commits 4a56878 and 36a32e3, ``make signoff`` from an empty build folder): sign-off's report of that build, and the hand-off reports that the same run made from its final database. The block is not signed off, so every figure will be replaced by that of the run that is handed off.
+The figures below are those of run r41 (commit e961575, ``make signoff`` from an empty build folder): sign-off's report of that build, and the hand-off reports that the same run made from its final database. Sign-off of that build ends SIGNOFF PASS.
 
 Views
 -----
@@ -78,7 +78,7 @@ Clocks
 
 The block's port budgets count from the mean clock arrival at its own registers, so the chip's tree must balance a neighbour's registers against the block's clock port plus the insertion delay below. The mean is taken over every register of the clock, SRAMs aside, and the port registers are those that an input reaches or that drive an output. The mean and the port registers' range come from the hand-off timing reports in functional mode, and the worst port register from sign-off's port-skew check, whose limit is 50 ps on ``clk`` and 500 ps on ``pclk``.
 
-.. list-table:: Clock insertion delay, run r39 (ps)
+.. list-table:: Clock insertion delay, run r41 (ps)
    :header-rows: 1
 
    * - clock
@@ -88,34 +88,34 @@ The block's port budgets count from the mean clock arrival at its own registers,
      - worst port register from the mean
    * - ``clk``
      - SS
-     - 452.3
-     - 406.8 to 462.4
-     - -45.5
+     - 450.2
+     - 409.0 to 457.7
+     - -41.2
    * - ``clk``
      - TT
-     - 341.0
-     - 311.5 to 355.1
-     - -29.4
+     - 338.9
+     - 312.2 to 350.2
+     - -26.7
    * - ``clk``
      - FF
-     - 278.4
-     - 255.0 to 295.6
-     - -23.4
+     - 276.5
+     - 254.4 to 295.6
+     - -22.1
    * - ``pclk``
      - SS
      - 108.3
-     - 102.7 to 113.6
-     - +5.6
+     - 102.8 to 113.4
+     - -5.5
    * - ``pclk``
      - TT
      - 80.1
-     - 76.5 to 83.5
-     - +3.6
+     - 76.6 to 83.3
+     - -3.5
    * - ``pclk``
      - FF
-     - 64.1
-     - 61.6 to 66.2
-     - -2.5
+     - 64.0
+     - 61.6 to 66.1
+     - -2.4
 
 Resets
 ------
@@ -127,7 +127,7 @@ Supplies and drop
 
 The M9 straps are the block's VDD and VSS pins, and the chip's grid joins them there. The drop limit is 3% of the 0.7 V supply on each rail, shared between the block and the chip's grid. Sign-off analyses the block fed over its M9 pins, at the power of the workload with 5 mW for each 256x256 macro and 2 mW for each 256x64 macro. Every drop figure is therefore an estimate.
 
-.. list-table:: Static drop, run r39
+.. list-table:: Static drop, run r41
    :header-rows: 1
 
    * - rail
@@ -135,15 +135,15 @@ The M9 straps are the block's VDD and VSS pins, and the chip's grid joins them t
      - left for the chip's grid
      - hand-off report (default activity)
    * - VDD
-     - 1.74% (12.2 mV)
-     - 1.26% (8.8 mV)
-     - 8.06% (56.4 mV)
+     - 1.74% (12.1 mV)
+     - 1.26% (8.9 mV)
+     - 8.14% (57.0 mV)
    * - VSS
-     - 1.62% (11.3 mV)
-     - 1.38% (9.7 mV)
-     - 7.42% (51.9 mV)
+     - 1.61% (11.3 mV)
+     - 1.39% (9.7 mV)
+     - 7.46% (52.2 mV)
 
-Sign-off's worst points on both rails lie at ``sram_clock_buffer_0`` by the north edge, beside the FIFO macros. The hand-off report's default activity puts the block's power at 135 mW, twice the workload's 64.5 mW. That figure is pessimistic, and the chip's grid is budgeted against sign-off's.
+Sign-off's worst points lie by the north edge, beside the FIFO macros: at ``sram_clock_buffer_3`` on VDD and at ``sram_clock_buffer_0`` on VSS. The hand-off report's default activity puts the block's power at 135 mW, twice the workload's 64.6 mW. That figure is pessimistic, and the chip's grid is budgeted against sign-off's.
 
 Scan
 ----
@@ -158,4 +158,4 @@ The fakeram macros have only abstract views: a LEF, a Liberty view at the typica
 What was run
 ------------
 
-Run r39 made every view above with ``make signoff`` in a fresh clone with an empty build folder, 8 threads, its stages up to the clock tree at commit 4a56878 and the rest at 36a32e3. Sign-off of that build ended SIGNOFF FAIL on hold and port buffers at the scan inputs, on clock-pin slew at TT at ten FIFO registers and on the record of excepted endpoints (``signoff/pending``), so these views are not those of a signed-off block.
+Run r41 made every view above with ``make signoff`` in a fresh clone of commit e961575 with an empty build folder, 8 threads (12 for the detailed route). Its sign-off failed only on the three rows of ``signoff/pending``, under which nothing failed any more. With those rows removed (commit b5a5fdf, no input of the flow changed), sign-off of the same build ends SIGNOFF PASS, so these are the views of the signed-off block.

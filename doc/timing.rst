@@ -69,103 +69,37 @@ Path groups
         - start points
         - end points
       * - ``regfile_read``
-        - the entries (``u_engine.u_regfile.entry_data*``) and the sequencer's read addresses (``u_engine.u_sequencer.read_addr*``)
-        - the CORDIC input registers (``u_engine.u_vectoring.input_*``, ``u_engine.u_rotation_real.input_*``, ``u_engine.u_rotation_imaginary.input_*``)
-      * - ``regfile_bypass``
-        - the sequencer's write addresses, enables and sources (``u_engine.u_sequencer.write_addr*``, ``write_enable*``, ``write_source*``)
-        - the CORDIC input registers
-      * - ``regfile_write``
-        - the CORDIC output registers (``u_engine.u_vectoring.out_*``, ``u_engine.u_rotation_real.out_*``, ``u_engine.u_rotation_imaginary.out_*``)
-        - the entries
-      * - ``clk``, ``pclk``
-        - every other path captured by the clock
-        -
-      * - ``path delay``
-        - crossings and resets under ``set_max_delay``, which have no hold check
-        -
-      * - ``asynchronous``, ``gated clock``, ``unconstrained``
-        - the timer's own groups, listed with "no path" where they are empty
-        -
-
-Feedthrough segments
-   The worst setup and hold slack of each segment of the two-stage feedthrough, with its start and end point. The second stage's registers are ``u_feedthrough.out_data*`` and ``u_feedthrough.out_valid``, and its clock gate is ``u_feedthrough.u_stage2_gate``. The end points are data pins, because the scan chains also run between the two stages.
-
-   .. list-table::
-      :header-rows: 1
-
-      * - segment
-        - start points
-        - end points
-      * - ``ft_input``
-        - ports ``ft_in_data*`` and ``ft_in_valid``
-        - the D pins of ``u_feedthrough.stage1_*``
-      * - ``ft_stages``
-        - ``u_feedthrough.stage1_*``
-        - the D pins of ``u_feedthrough.out_*`` and the enable of the second stage's clock gate
-      * - ``ft_output``
-        - ``u_feedthrough.out_*``
-        - ports ``ft_out_data*`` and ``ft_out_valid``
-
-Register clock arrival
-   For each clock, the number of registers and their mean, earliest and latest clock arrival. The arrival of a register is the latency of the rising edge at its clock pin, midway between early and late. SRAMs are left out. The summary gives each clock's mean and the earliest and latest arrival over all port registers, which is the insertion delay that the chip's tree balances against.
-
-Port registers
-   For each interface (``snd_*``, ``ft_in_*``, ``ft_out_*``, ``fb_*``, ``apb_*``, the scan inputs and each reset pin) and direction, the registers that its inputs reach or that drive its outputs through logic, their earliest and latest arrival, the spread, and the largest distance from the mean arrival of their clock. A row whose distance exceeds the larger of 5% of the clock period and 30 ps (50 ps on ``clk`` in functional mode) is marked "over". The scan outputs are left out, because ``scan_en`` gates them off in functional mode. With ideal clocks every arrival is 0.
-
-Vt mix
-   Standard cells of each flavour, taps, fillers and decaps aside, and the SLVT share against its limit of 32% of the cells.
-
-Utilization
-   The area of cells, taps and macros over the core area.
-
-Electrical
-   The number of pins over the slew, capacitance and fanout limits of the Liberty and the constraints, and the list of them.
-
-Register-file and feedthrough slack
------------------------------------
-
-Worst slack in functional mode, from the final database of run r39 (commits 4a56878 and 36a32e3, ``make signoff`` from an empty build folder) and sign-off's extracted parasitics, as ``make own-checks`` times them. ``make handoff`` writes the same table for SS, TT and FF to ``build/tomball_snd/final/handoff/timing/func/summary.txt``, and the worst path of each row to ``timing_SS.txt``, ``timing_TT.txt`` and ``timing_FF.txt`` beside it.
-
-.. list-table:: Worst slack, run r39 (ps)
-   :header-rows: 1
-
-   * - group or segment
-     - setup, SS
-     - hold, SS
-     - setup, FF
-     - hold, FF
-   * - ``regfile_read``
-     - +73.2
-     - +46.0
-     - +433.5
-     - +22.2
+     - +65.4
+     - +47.3
+     - +424.7
+     - +24.0
    * - ``regfile_bypass``
-     - +10.1
-     - +85.2
-     - +334.5
-     - +28.7
+     - +13.4
+     - +96.6
+     - +394.4
+     - +35.8
    * - ``regfile_write``
-     - +345.4
-     - +88.5
-     - +628.7
-     - +40.9
+     - +350.9
+     - +85.1
+     - +637.1
+     - +37.8
    * - ``ft_input``
-     - +91.1
-     - +56.1
-     - +255.9
-     - +18.6
+     - +60.8
+     - +53.9
+     - +230.3
+     - +18.3
    * - ``ft_stages``
-     - +356.2
-     - +90.9
-     - +578.7
-     - +50.6
+     - +405.4
+     - +92.7
+     - +624.7
+     - +53.8
    * - ``ft_output``
-     - +227.0
-     - +83.6
-     - +327.4
-     - +36.9
+     - +227.7
+     - +83.7
+     - +328.5
+     - +36.4
 
-The register file's worst read path runs from the sequencer's read address to the vectoring pipeline's input register, and its worst bypass path, the block's worst setup path at SS, from the sequencer's write address through the bypass compare to the same register. The feedthrough's input segment holds the worst setup path at TT and FF (``ft_in_data[213]``), and its paths carry the hold cells that the input's minimum delay of 0 needs at FF. None of these paths passes through an SRAM. In timing, every bit from ``ft_in_*`` to ``ft_out_*`` passes exactly two registers and nothing else reaches ``ft_out_*`` (``scripts/check_feedthrough.py`` on the final netlist of r39, 513 bits), and the bench run ``feedthrough`` checks the two-cycle latency in every cycle on RTL and on the final netlist (sign-off's bench and gate-simulation checks of r39).
+The register file's worst read path runs from the sequencer's read address to the vectoring pipeline's input register, and its worst bypass path, the block's worst setup path at SS, from the sequencer's ``write_source`` register through the bypass select to the same register. The feedthrough's input segment holds the worst setup path at TT (``ft_in_data[304]``) and at FF (``ft_in_data[340]``), and its paths carry the hold cells that the input's minimum delay of 0 needs at FF. None of these paths passes through an SRAM. In timing, every bit from ``ft_in_*`` to ``ft_out_*`` passes exactly two registers and nothing else reaches ``ft_out_*`` (``scripts/check_feedthrough.py`` on the final netlist of r41, 513 bits), and the bench run ``feedthrough`` checks the two-cycle latency in every cycle on RTL and on the final netlist (sign-off's bench and gate-simulation checks of r41).
 
 Failures
 --------

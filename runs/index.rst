@@ -523,3 +523,14 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 27,418 (global route)
      - clock tree and global route about 75 min
      - ``r38_sram_clock_branches.rst``
+   * - r41
+     - e961575 (sign-off again at b5a5fdf, with the pending rows removed)
+     - sign-off, from an empty build folder; SIGNOFF PASS at b5a5fdf. At e961575 sign-off failed only on the three pending rows, under which nothing failed
+     - +13.4 (sign-off, SS); +22.9 at global route
+     - 0.0
+     - +3.3 (sign-off, FF); +18.1 at SS, +10.0 at TT
+     - 0
+     - 0 (router), 0 (deck)
+     - 13,262 cells and 13,981 macros, 55.8%
+     - about 4 h 24 min of stage time, then 28 min of sign-off; detailed route 2 h 29 min at 38.0 GB
+     - ``r41_clean_run.rst``
