@@ -61,7 +61,7 @@ It runs the reference model's tests, the four-state reset simulation, the projec
     make model                                                # the reference model's tests
     make survivors                                            # equivalence proofs of the surviving mutants
 
-`THREADS` (default 8) sets the thread count of every tool but the detailed router, which takes `ROUTE_THREADS` (default 12), and sign-off, which runs `SIGNOFF_JOBS` checks side by side (default `THREADS`). Stages are rebuilt when the content of their inputs changes. Results go to `build/`, with each step's wall time and peak memory in `build/tomball_snd/stage_times.tsv`. `ECO_ROUTE=1` puts a repair with buffers on the extracted wires and a second detailed route ahead of the swaps, about three hours more.
+`THREADS` (default 8) sets the thread count of every tool but the detailed router, which takes `ROUTE_THREADS` (default 12), and sign-off, which runs `SIGNOFF_JOBS` checks side by side (default `THREADS`). Stages are rebuilt when the content of their inputs changes. Results go to `build/`, with each step's wall time and peak memory in `build/tomball_snd/stage_times.tsv`. `ECO_ROUTE=1` puts a repair with buffers on the extracted wires and a second detailed route ahead of the swaps, about three hours more. Run r41 does not use it. It stays in the tree, and `doc/floorplan.rst`, section Swaps on the routed block, says up to which run it was the flow's last step.
 
 ## Tools
 
