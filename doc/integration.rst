@@ -3,7 +3,7 @@ Integration notes
 
 Tomball-SND is placed four times on the chip, once for each 80 MHz segment. Each copy is the same hard macro with the same views, and the copies share nothing but their clocks, resets and supplies.
 
-The figures below are those of run r41 (commit e961575, ``make signoff`` from an empty build folder): sign-off's report of that build, and the hand-off reports that the same run made from its final database. Sign-off of that build ends SIGNOFF PASS.
+The figures below are those of run r41 (commit e961575, ``make signoff`` from an empty build folder): sign-off's report of that build, and the hand-off reports that the same run made from its final database. Run r42 (commit 74acd73, ``make signoff`` from an empty build folder) made the same figures and ends SIGNOFF PASS.
 
 Views
 -----
@@ -158,4 +158,4 @@ The fakeram macros have only abstract views: a LEF, a Liberty view at the typica
 What was run
 ------------
 
-Run r41 made every view above with ``make signoff`` in a fresh clone of commit e961575 with an empty build folder, 8 threads (12 for the detailed route). Its sign-off failed only on the three rows of ``signoff/pending``, under which nothing failed any more. With those rows removed (commit b5a5fdf, no input of the flow changed), sign-off of the same build ends SIGNOFF PASS, so these are the views of the signed-off block.
+Run r41 made every view above with ``make signoff`` in a fresh clone of commit e961575 with an empty build folder, 8 threads (12 for the detailed route). Its sign-off failed only on the three rows of ``signoff/pending``, under which nothing failed any more. With those rows removed (commit b5a5fdf, no input of the flow changed), sign-off of the same build ends SIGNOFF PASS. Run r42 repeated the whole ``make signoff`` at commit 74acd73 from an empty build folder with the same settings. Its sign-off ends SIGNOFF PASS, its figures and layout picture equal r41's, and these are the views of the signed-off block.

@@ -534,3 +534,14 @@ Each row is one run of the flow or of sign-off. Slack figures are in ps at SS, 0
      - 13,262 cells and 13,981 macros, 55.8%
      - about 4 h 24 min of stage time, then 28 min of sign-off; detailed route 2 h 29 min at 38.0 GB
      - ``r41_clean_run.rst``
+   * - r42
+     - 74acd73
+     - sign-off, from an empty build folder on a new machine; SIGNOFF PASS in the one make signoff, every figure equal to r41's
+     - +13.4 (sign-off, SS); +22.9 at global route
+     - 0.0
+     - +3.3 (sign-off, FF); +18.1 at SS, +10.0 at TT
+     - 0
+     - 0 (router), 0 (deck)
+     - 13,262 cells and 13,981 macros, 55.8%
+     - 3 h 3 min in all: 2 h 35 min of stage time, 21 min of sign-off, 7 min of own checks; detailed route 1 h 33 min at 38.7 GB
+     - ``r42_repeat.rst``
